@@ -1,0 +1,353 @@
+Portia-LSC interface
+====================
+
+Portia-LSC has three AXI4-Stream interfaces, two clocks with their resets, and the scan ports. Pixels and configuration packets arrive on one input stream, corrected pixels leave on an output stream with a fixed latency, and statistics records leave on a third stream in the NoC clock domain. This document gives everything that is seen at the ports and in the registers. The arithmetic behind the pixel and record values is defined in the Portia-LSC specification, sections Correction, Statistics and Search.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock, 1.1 GHz (0.909 ns)
+   * - ``pix_rst_n``
+     - in
+     - async
+     - pixel-domain reset, active low
+   * - ``noc_clk``
+     - in
+     -
+     - NoC clock, 800 MHz (1.25 ns), asynchronous to ``pix_clk``
+   * - ``noc_rst_n``
+     - in
+     - async
+     - NoC-domain reset, active low
+   * - ``s_pix_tdata[31:0]``
+     - in
+     - pix_clk
+     - pixel 0 in [13:0], pixel 1 in [29:16]; a configuration word on configuration beats
+   * - ``s_pix_tuser[4:0]``
+     - in
+     - pix_clk
+     - beat attributes, see below
+   * - ``s_pix_tlast``
+     - in
+     - pix_clk
+     - last beat of a line or of a configuration packet
+   * - ``s_pix_tvalid``
+     - in
+     - pix_clk
+     - beat valid
+   * - ``s_pix_tready``
+     - out
+     - pix_clk
+     - low in reset and for a short time after it, high otherwise
+   * - ``m_pix_tdata[31:0]``
+     - out
+     - pix_clk
+     - corrected pixel 0 in [13:0], pixel 1 in [29:16], other bits zero
+   * - ``m_pix_tuser[3:0]``
+     - out
+     - pix_clk
+     - ``s_pix_tuser[3:0]`` of the beat
+   * - ``m_pix_tlast``
+     - out
+     - pix_clk
+     - ``s_pix_tlast`` of the beat
+   * - ``m_pix_tvalid``
+     - out
+     - pix_clk
+     - output beat valid; there is no TREADY
+   * - ``m_stat_tdata[63:0]``
+     - out
+     - noc_clk
+     - record beat
+   * - ``m_stat_tuser[3:0]``
+     - out
+     - noc_clk
+     - camera in [1:0], record kind in [3:2]
+   * - ``m_stat_tlast``
+     - out
+     - noc_clk
+     - last (fourth) beat of a record
+   * - ``m_stat_tvalid``
+     - out
+     - noc_clk
+     - record beat valid
+   * - ``m_stat_tready``
+     - in
+     - noc_clk
+     - NoC accepts the beat
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, low in functional operation
+   * - ``scan_in[7:0]``
+     - in
+     - chain clock
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - chain clock
+     - scan chain outputs
+
+Input stream
+------------
+
+Every beat is either a pixel beat (``s_pix_tuser[4]`` low) or a configuration beat (``s_pix_tuser[4]`` high). A beat is accepted in a cycle in which ``s_pix_tvalid`` and ``s_pix_tready`` are both high. Lines and configuration packets are sent whole. Configuration beats may also appear inside a line. They take a slot of the pipeline and never reach the output.
+
+.. list-table:: ``s_pix_tuser`` on pixel beats
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Meaning
+   * - [1:0]
+     - camera (0 to 3) of the line
+   * - [2]
+     - start of frame, on the first beat of the first line of a frame
+   * - [3]
+     - end of frame, on the last beat of the last line of a frame (with ``s_pix_tlast``)
+   * - [4]
+     - 0
+
+A line is the run of pixel beats up to and including the next beat with ``s_pix_tlast``. Pixel 0 of beat b of a line is at column x = 2b and pixel 1 at x = 2b + 1. The camera of a line is the camera of its first beat. Start of frame is taken only on the first beat of a line, and end of frame only on a beat with ``s_pix_tlast``; elsewhere the bits are passed to the output and otherwise ignored.
+
+A camera is in frame from the line that carries its start of frame up to and including the line that carries its end of frame. Line y of a frame is counted from 0 at that first line. A start of frame on a camera that is still in frame first ends the open frame, exactly as an end of frame on its last line would. The pixel beats of a camera that is not in frame pass with unit gain and add nothing to statistics or search. After ``pix_rst_n`` every camera is out of frame.
+
+Output stream
+-------------
+
+Every accepted pixel beat leaves on ``m_pix`` exactly 12 ``pix_clk`` cycles after it was accepted: a beat accepted at rising edge n is presented with ``m_pix_tvalid`` high so that the neighbour samples it at rising edge n + 12. The output carries ``s_pix_tuser[3:0]`` and ``s_pix_tlast`` of the beat unchanged. ``m_pix_tvalid`` is low in every other cycle, including the slots of configuration beats. The output never stalls.
+
+Configuration packets
+---------------------
+
+A configuration packet is a header beat followed by data beats, all with ``s_pix_tuser[4]`` high, and ends with ``s_pix_tlast``. The header beat has ``s_pix_tuser[2]`` high (start of packet) and every data beat has it low. The camera in ``s_pix_tuser[1:0]`` of the header selects the camera that the packet configures. A beat with ``s_pix_tuser[2]`` high always starts a new packet, abandoning any packet in progress. After ``pix_rst_n``, configuration beats are discarded until a header arrives. A header with ``s_pix_tlast`` is a packet without data. Packets of an unknown type are discarded.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - [3:0]
+     - packet type: 0 mesh load, 1 register write, others ignored
+   * - [9:4]
+     - mesh load: first node column (0 to 32)
+   * - [14:10]
+     - mesh load: first node row (0 to 24)
+   * - [11:4]
+     - register write: first register address
+   * - [31:15]
+     - ignored
+
+Mesh load
+~~~~~~~~~
+
+Each node takes two data beats. The first carries the R gain in [15:0] and the Gr gain in [31:16], the second the Gb gain in [15:0] and the B gain in [31:16]. The node is written on its second beat. Nodes follow in row-major order from the header's node: after column 32 comes column 0 of the next row. A node outside the 33 x 25 mesh (a header column above 32 or any row above 24) is not written, and a packet that ends after the first beat of a node does not write that node. A mesh write takes effect from the next read of that node, which for a packet between lines is the camera's next line.
+
+Gains are unsigned 16-bit numbers with 12 fraction bits (4096 is unit gain).
+
+Register write
+~~~~~~~~~~~~~~
+
+Data beat i writes the 32-bit word to register (first address + i). Addresses without a register are ignored. Every register exists once for each camera, as a shadow copy written by packets and an active copy that the camera's pixels use. The active copy is loaded from the shadow copy when the camera's start of frame is accepted, so a write carried by a beat ahead of the start of frame in the stream applies to that frame, and a write behind it applies to the next frame.
+
+.. list-table:: Registers of one camera
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x00
+     - MESH_SHIFT_U
+     - 0x00000000
+     - [21:0] horizontal mesh coordinate of pixel column 0, 6 integer and 16 fraction bits
+   * - 0x01
+     - MESH_SHIFT_V
+     - 0x00000000
+     - [21:0] vertical mesh coordinate of line 0, same format
+   * - 0x02
+     - MESH_SCALE
+     - 0x02D80222
+     - [15:0] horizontal mesh step per pixel, [31:16] vertical step per line, both with 16 fraction bits; each half is limited to 0x2000 when written
+   * - 0x03
+     - GRID
+     - 0x00005A78
+     - [7:0] block width in pixels, [15:8] block height in lines, [16] Bayer column phase, [17] Bayer row phase
+   * - 0x10 + 4i
+     - CAND_SHIFT_U[i]
+     - 0x00000000
+     - search candidate i, horizontal shift, format of MESH_SHIFT_U
+   * - 0x11 + 4i
+     - CAND_SHIFT_V[i]
+     - 0x00000000
+     - search candidate i, vertical shift
+   * - 0x12 + 4i
+     - CAND_SCALE[i]
+     - 0x02D80222
+     - search candidate i, steps, format and limit of MESH_SCALE
+
+Candidate registers exist for i from 0 to SEARCH_LANES - 1. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
+
+The reset values give a 33 x 25 mesh over a 3840 x 2160 image (a step of 546/65536 per pixel and 728/65536 per line) and a grid of 120 x 90 blocks.
+
+Statistics stream
+-----------------
+
+Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fourth. Beat i carries bits [64i+63:64i] of the record. ``m_stat_tuser`` is the same on all four beats. The block keeps ``m_stat_tvalid``, ``m_stat_tdata``, ``m_stat_tuser`` and ``m_stat_tlast`` stable from the cycle in which ``m_stat_tvalid`` rises until the beat is accepted, and never ends a packet early.
+
+.. list-table:: ``m_stat_tuser``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Meaning
+   * - [1:0]
+     - camera
+   * - [3:2]
+     - record kind: 0 block record, 1 best-candidate record
+
+.. list-table:: Block record
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Bits
+     - Field
+     - Content
+   * - [25:0]
+     - sum_r
+     - sum of corrected R pixels of the block
+   * - [52:26]
+     - sum_g
+     - sum of corrected Gr and Gb pixels
+   * - [78:53]
+     - sum_b
+     - sum of corrected B pixels
+   * - [106:79]
+     - sum_rg
+     - sum of r/g over the R lines' pixel pairs
+   * - [134:107]
+     - sum_bg
+     - sum of b/g over the B lines' pixel pairs
+   * - [165:135]
+     - sum_rg2
+     - sum of the squares of r/g
+   * - [196:166]
+     - sum_bg2
+     - sum of the squares of b/g
+   * - [201:197]
+     - column
+     - block column (0 to 31)
+   * - [206:202]
+     - row
+     - block row (0 to 23)
+   * - [214:207]
+     - dropped
+     - records dropped since the previous record was sent, saturating at 255
+   * - [230:215]
+     - frame
+     - the camera's frame number
+   * - [255:231]
+     - 0
+     -
+
+.. list-table:: Best-candidate record
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Bits
+     - Field
+     - Content
+   * - [2:0]
+     - lane
+     - index of the best candidate
+   * - [3]
+     - mesh_written
+     - the camera's mesh was written while the frame was scored
+   * - [4]
+     - row_skipped
+     - a block row of the frame was not scored
+   * - [9:5]
+     - rows
+     - number of block rows scored (0 to 24)
+   * - [15:10]
+     - 0
+     -
+   * - [55:16]
+     - score
+     - score of the best candidate
+   * - [77:56]
+     - shift_u
+     - CAND_SHIFT_U of the best candidate
+   * - [99:78]
+     - shift_v
+     - CAND_SHIFT_V of the best candidate
+   * - [131:100]
+     - scale
+     - CAND_SCALE of the best candidate
+   * - [139:132]
+     - dropped
+     - records dropped since the previous record was sent, saturating at 255
+   * - [155:140]
+     - frame
+     - the camera's frame number
+   * - [255:156]
+     - 0
+     -
+
+The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n`` and wraps at 65536.
+
+Record order
+~~~~~~~~~~~~
+
+When the last line of block row j of a camera ends, the 32 block records of that row are sent in column order. A row whose last line does not arrive before the frame ends is discarded. After the camera's end of frame, and after the scoring of its last row, one best-candidate record follows. Records of one camera keep this order. The order between records of different cameras follows the order of the events that produce them, and is otherwise free.
+
+A record is dropped, and counted in the next record that is sent, when the statistics FIFO has no room for it (NoC back-pressure) or while the NoC domain is in reset.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released at any time. Each must be held low for at least 16 cycles of ``pix_clk`` and 16 cycles of ``noc_clk``, with both clocks running.
+
+``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras, puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` is low while the reset is asserted and rises within 8 cycles after its release. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
+
+``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
+
+Order of requests that meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Correction read, configuration write and search read on one mesh macro
+     - A correction read and a configuration write never share a cycle, because each uses the slot of its own input beat. A search read waits for a cycle with neither, so writes and correction reads take effect in stream order and a search read sees every write ahead of it in time. A best-candidate record whose mesh was written while the frame was scored carries mesh_written, and its score is then not specified.
+   * - Record read-accumulate-write against stream-out and search
+     - The accumulation of a block's line sums takes the statistics macros first. Stream-out reads each record of a finished row once, after the last accumulation of that row. The sums of a row that is not yet streamed out are never overwritten, provided that every in-frame line is at least 32 blocks wide.
+   * - A shadow register written in the cycle of its camera's start of frame
+     - Cannot happen at the port, since one beat is accepted per cycle. The write applies to the frame if its beat precedes the start of frame in the stream.
+   * - A full FIFO under back-pressure
+     - The record is dropped whole and counted. A record is never split.
+   * - Configuration between lines of a running frame
+     - Register writes wait in the shadow copy for the camera's next start of frame. Mesh writes take effect from the camera's next line.
+   * - Configuration inside a line
+     - Register writes behave as between lines. A mesh write to the camera of the running line takes effect at that line's next node read.
+
+Operating rules
+---------------
+
+The statistics and the search are exact when every in-frame line is at least 32 blocks wide (32 times the block width in pixels). With shorter lines the protocol on every port is kept, but a row may be scored incompletely (row_skipped) or its records may hold sums of the following row.

@@ -1,0 +1,305 @@
+Portia-LSC specification
+========================
+
+Portia-LSC corrects lens shading for one ISP pipe of an automotive vision SoC and gathers the colour statistics from which the host adapts that correction. The pipe interleaves four 8.3 MP cameras at 60 fps line by line. The block accepts two 14-bit Bayer pixels in every ``pix_clk`` cycle at 1.1 GHz, multiplies each pixel by a gain interpolated from its camera's mesh, and sends the corrected pair east after a fixed latency of 12 cycles. The corrected pixels also feed a block-grid statistics unit, and the search lanes score candidate mesh positions against those statistics. Statistics records and the best candidate of each frame leave toward the NoC on a 64-bit stream clocked by ``noc_clk``.
+
+The block is one flat level, ``portia_lsc``, on ASAP7 with 20 fakeram macros. The ports, stream formats and registers are given in the Portia-LSC interface document. This document defines the arithmetic, the units, the memories and their access rules, the pipeline, the clocks and resets, scan, the floorplan and the budgets.
+
+Arithmetic
+----------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift to the right (rounding toward minus infinity), ``clamp(v, lo, hi)`` limits v to the range, and ``msb(v)`` is the position of the highest set bit of v (v at least 1).
+
+Gains
+~~~~~
+
+A gain is an unsigned 16-bit number with 12 fraction bits, so 4096 is unit gain and the largest gain is just under 16.
+
+Mesh coordinates
+~~~~~~~~~~~~~~~~
+
+A mesh coordinate has 6 integer and 16 fraction bits. For camera settings (shift_u, shift_v, scale_u, scale_v), pixel column x and line y::
+
+    U  = shift_u + x * scale_u            V  = shift_v + y * scale_v
+    Us = min(U, 0x1FFFFF)                 Vs = min(V, 0x17FFFF)
+    c  = Us >> 16    (0 to 31)            r  = Vs >> 16    (0 to 23)
+    fu = (Us >> 8) & 255                  fv = (Vs >> 8) & 255
+
+The limits keep the node set (r, c), (r, c+1), (r+1, c), (r+1, c+1) inside the 33 x 25 mesh. The scales are at most 0x2000 (1/8), so nodes are at least 8 pixels apart and a beat crosses at most one node column.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For node gains a and b and a fraction f::
+
+    interp(a, b, f) = clamp(a + (((b - a) * f + 128) >> 8), 0, 65535)
+
+The difference b - a is a signed 17-bit number. The gain at a point is interpolated first along each node row and then between the rows::
+
+    top    = interp(g(r, c),   g(r, c+1),   f)
+    bottom = interp(g(r+1, c), g(r+1, c+1), f)
+    gain   = interp(top, bottom, fv)
+
+The clamp matters only for f above 255 (lane 1, below), where the row result is extrapolated and could leave the 16-bit range.
+
+Correction
+~~~~~~~~~~
+
+Both pixels of a beat use the node set of pixel 0. Lane 0 interpolates pixel 0 with f = fu of x = 2b. Lane 1 interpolates pixel 1 with the fraction of pixel 1 measured from pixel 0's node column::
+
+    U1  = min(shift_u + (2b + 1) * scale_u, 0x1FFFFF)
+    f1  = (U1 - c * 65536) >> 8           (0 to 287)
+
+The vertical fraction fv and node row r are those of the line. The channel of a pixel follows from the Bayer phase bits of GRID (column phase pc, row phase pr)::
+
+    channel = 2 * ((y & 1) ^ pr) + ((x & 1) ^ pc)      0 R, 1 Gr, 2 Gb, 3 B
+
+and the corrected pixel is::
+
+    out = min((pixel * gain + 2048) >> 12, 16383)
+
+A pixel of a camera that is not in frame is passed unchanged (unit gain).
+
+Statistics
+~~~~~~~~~~
+
+Line y of a frame lies in block row j = y / bh, and the beat whose pixel 0 is at column x lies in block column k = x / bw, where bw and bh are the block width and height of the frame's GRID. Only beats with j below 24 and k below 32 are counted. Since bw is even, both pixels of a beat fall in one block.
+
+A line with ((y & 1) ^ pr) = 0 is an R line, and each beat holds one R and one Gr pixel. Otherwise it is a B line, with one Gb and one B pixel. In both cases the colour pixel is the one with ((x & 1) ^ pc) = 0 on an R line and 1 on a B line, and the other is the green pixel. For every counted beat, with the corrected colour pixel n and green pixel d::
+
+    ratio(n, d):  d1 = max(d, 1)
+                  p  = msb(d1)                              (0 to 13)
+                  i  = ((d1 << (13 - p)) >> 5) & 255
+                  q  = min((n * RT[i]) >> (p + 3), 65535)
+    RT[i] = floor(2^24 / (256 + i))
+    square(q) = (q * q) >> 13
+
+q is n/d with 13 fraction bits, saturated just below 8. An R line adds n to sum_r, d to sum_g, q to sum_rg and square(q) to sum_rg2 of its block. A B line adds n to sum_b, d to sum_g, q to sum_bg and square(q) to sum_bg2.
+
+The largest block is 128 x 128 pixels. It holds 4096 R pixels, 8192 green pixels, 4096 B pixels and 4096 ratios of each kind, so the record fields (26, 27, 26, 28, 28, 31 and 31 bits) never overflow.
+
+Search
+~~~~~~
+
+The search scores each candidate (CAND_SHIFT_U, CAND_SHIFT_V and CAND_SCALE of lane i) by the smoothness of the hue across the block grid after correction with the candidate's mesh position. The reference is the camera's own mesh settings for the frame. Each is evaluated at the centre of block (k, j)::
+
+    x = k * bw + bw / 2          y = j * bh + bh / 2
+
+with the mesh coordinates and interpolation above (f = fu, so no extrapolation). Three channel gains are formed, R from channel 0, B from channel 3, and G from the node averages (Gr + Gb) >> 1, interpolated like the other channels.
+
+Products and ratios are handled in the log2 domain::
+
+    L(v) = 256 * p + LT[m]       where v1 = max(v, 1), p = msb(v1),
+                                 m = the 8 bits below the leading one of v1
+                                     ((v1 << 8) >> p) & 255
+    LT[m] = floor(256 * log2(1 + m / 256) + 0.5)        (0 to 255)
+
+For the block's record sums (sum_r, sum_g, sum_b) and the gains of candidate i and of the reference::
+
+    aR = L(sum_r) + L(gR_i) - L(gR_ref)
+    aG = L(sum_g) + L(gG_i) - L(gG_ref)
+    aB = L(sum_b) + L(gB_i) - L(gB_ref)
+    hue_r(k) = aR - aG          hue_b(k) = aB - aG
+
+For k from 1 to 31 the score of candidate i grows by::
+
+    dr = clamp(hue_r(k) - hue_r(k-1), -2047, 2047)
+    db = clamp(hue_b(k) - hue_b(k-1), -2047, 2047)
+    score_i += dr * dr + db * db
+
+A score is a 34-bit number. It is cleared at the camera's best-candidate record and summed over every scored row of the frame. The best candidate is the one with the lowest score, the lowest index on a tie. A frame with no scored row reports lane 0 with score 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - Module
+     - Function
+   * - input unit
+     - ``portia_input``
+     - registers the stream, separates pixel and configuration beats, keeps each camera's frame, line and mesh row state, decodes configuration packets, opens the clock gates ahead of traffic
+   * - configuration
+     - ``portia_config``
+     - shadow and active registers of each camera
+   * - mesh store
+     - ``portia_mesh_store``
+     - 16 mesh macros, address map, correction reads, configuration writes, search reads, camera selection of each class, node cache
+   * - correction lanes
+     - ``portia_correct_lane`` (2)
+     - horizontal and vertical interpolation, pixel multiply, rounding and clipping
+   * - statistics unit
+     - ``portia_stats``
+     - ratios, line sums in registers, read-accumulate-write of the records, stream-out
+   * - search lanes
+     - ``portia_search_lane`` (SEARCH_LANES) and ``portia_search``
+     - block-centre gains, log2 hue and score of each candidate; reference gains and sequencing of the pass
+   * - statistics output
+     - ``portia_stat_out``
+     - packet FIFO from ``pix_clk`` to ``noc_clk`` with Gray-coded pointers, and the output buffer at the north pins
+   * - wrappers
+     - ``portia_mesh_ram``, ``portia_stat_ram``, ``portia_clock_gate``, ``portia_sync``
+     - the kit macros, the ICG cell and the three-stage synchronizer
+
+Memories
+--------
+
+Mesh store
+~~~~~~~~~~
+
+Each camera's mesh is split by node row and column parity over four fakeram_256x64 macros, one for each class (row & 1, column & 1), class number 2 * (row & 1) + (column & 1). Node (row, column) is held at address (row >> 1) * 17 + (column >> 1) of its class, as R in [15:0], Gr in [31:16], Gb in [47:32] and B in [63:48]. The largest class holds 13 x 17 = 221 nodes. A node set (r, c) takes one node of each class, so one read of the camera's four macros returns it.
+
+Access rules:
+
+- Both lanes interpolate in the node set of pixel 0. The store reads the camera's four macros on the first beat of a line and on each beat whose node column c differs from the previous beat's.
+- Correction reads have fixed priority and never wait.
+- A configuration write uses the slot of the beat that carried the node's second word, so it never meets a correction read.
+- Search reads share the camera multiplexer of each class. A search read is granted only in a cycle with no correction read and no configuration write.
+
+Statistics records
+~~~~~~~~~~~~~~~~~~
+
+The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
+
+Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 14 cycles of every block are free for stream-out. Stream-out sends one record in four cycles, so a row leaves in about 130 cycles, well before the next line of a full-width frame reaches the same column.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - input register, on the always-running clock
+   * - 2
+     - beat decode, camera state, coordinate step, node column and fractions, configuration decode
+   * - 3
+     - node addresses registered at the macros, or a configuration write
+   * - 4
+     - macro read, camera selection, node cache update
+   * - 5, 6
+     - channel selection and horizontal interpolation of both node rows
+   * - 7, 8
+     - vertical interpolation
+   * - 9 to 11
+     - pixel multiply (14 x 16 bits)
+   * - 12
+     - rounding, clipping, output register
+
+The latency is 12 cycles for every beat. Every multiply spans at least two stages. A path between two gated regions has about 630 ps of logic before derate. Only control registers (valid bits, state, counters and configuration) have a reset, so datapath registers carry no reset gate.
+
+Statistics and search have no latency bound. They take the corrected beat from stage 12 with its block position and events, and must keep up with the stream in any camera order.
+
+Unit interfaces
+---------------
+
+The input unit hands each decoded beat down the correction pipeline with a side band. At stage 12 the side band reaches the statistics unit together with the corrected pixels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Meaning
+   * - ``stat_valid``
+     - a pixel beat of a camera in frame
+   * - ``stat_camera[1:0]``
+     - camera
+   * - ``stat_colour[13:0]``, ``stat_green[13:0]``
+     - corrected colour and green pixel
+   * - ``stat_b_line``
+     - the line is a B line
+   * - ``stat_counted``
+     - block row below 24 and block column below 32
+   * - ``stat_column[4:0]``, ``stat_row[4:0]``
+     - block column and row
+   * - ``stat_block_last``
+     - last beat of its block in this line (the next beat is in another block, or the line ends)
+   * - ``stat_row_end``
+     - last beat of the last line of a counted block row
+   * - ``stat_frame_start``, ``stat_frame_number[15:0]``
+     - first beat of a frame, and its number
+   * - ``stat_frame_end``
+     - last beat of a frame; also set with ``stat_frame_start`` when a start of frame ends an open frame, in which case the end is handled first
+
+The configuration unit gives the search, for each camera, the active MESH_SHIFT_U, MESH_SHIFT_V, MESH_SCALE, GRID and candidate registers. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
+
+The search issues mesh reads with the camera, node row r and node column c of the wanted node set. The store grants a read in a cycle with no correction read and no configuration write, and returns the four class words two cycles later in search order.
+
+Clocks, resets, gating and scan
+-------------------------------
+
+``pix_clk`` enters at the middle of the south edge. The root buffer drives a row of root-level clock gates, one for each gated region: correction lanes and output, statistics (with the FIFO's write side), search lanes, configuration, and mesh macros. Each gate drives an M6 and M7 trunk to the leaf buffers of its region. The input unit's front end (stage 1, ``s_pix_tready``, the reset synchronizers and the look-ahead enable) stays on the ungated clock. ``noc_clk`` enters at the north edge and serves only the FIFO read side and the output buffer.
+
+A root gate is enabled in any cycle in which one of these holds:
+
+- its domain's synchronized reset is asserted (for the statistics gate also the synchronized ``noc_rst_n`` in the pixel domain, so that the FIFO's write side is cleared with the clocks otherwise stopped);
+- the input unit's look-ahead enable is set: it is registered from ``s_pix_tvalid`` and ``s_pix_tready``, so it opens the gates one cycle before an accepted beat reaches stage 2;
+- its region reports work in flight: a valid stage, a pending accumulation, a stream-out or search pass in progress, a best-candidate record waiting, or a record being written to the FIFO.
+
+The ICG cells' test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+Control registers use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset input passes a three-stage synchronizer in its own domain and another in the other domain, so that either reset clears both sides of the FIFO. The synchronizers are clocked by the ungated clocks.
+
+``pix_rst_n`` alone resets the whole pixel domain: the input unit, configuration, the correction pipeline, the statistics state and masks, the search, and the FIFO's write side. In the NoC domain it clears the read pointer but not the output buffer, so a record that has begun on ``m_stat``, or lies whole in the buffer, is still sent whole. After the release ``s_pix_tready`` rises four cycles after the synchronized reset falls, and each camera is out of frame until its next start of frame. Configuration beats are discarded until the next packet header.
+
+``noc_rst_n`` alone resets the NoC domain (read pointer, output buffer, synchronizers) and, through its pixel-domain synchronizer, the FIFO's write pointer. While the synchronized reset is asserted in the pixel domain, every record is dropped and counted, and the next record written carries the count.
+
+The output buffer of the NoC side loads a whole record from the FIFO in one cycle, and the FIFO's write side publishes a record only after all four of its words are written. A record is therefore never split, and no partial record can be left in the buffer.
+
+Minimum reset length. The reset must reach every register through its three-stage synchronizer (3 cycles), open the root gates (2 cycles) and apply the synchronous reset at a gated edge (1 cycle). The other domain's synchronizer and the Gray pointer synchronizers of the FIFO need 3 further cycles of their clock to settle to the cleared pointers. Each reset is therefore held for at least 16 cycles of both clocks, about twice that sum.
+
+Scan
+~~~~
+
+Scan is full scan with eight chains, stitched by placement. Chains do not mix clock domains without a lockup latch, and no chain ends on a synchronizer's first stage. In shift mode both clocks run at 10 ns. The scan ports are declared in the RTL with ``scan_out`` driven low, and the flow connects them.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wide along x, sized at RTL freeze for 52% utilization of standard cells and macros at the floorplan. A first estimate is 19,700 um2 of cells and macros (12,680 um2 of macros), so a core near 240 x 160 um.
+
+The mesh macros (16.72 x 42 um) stand in two rows of eight. The even node-row classes (0 and 1) run along the south edge and the odd ones (2 and 3) along the north edge. Each row is built from facing pairs with pins toward one shared channel of about 12 um, and the four cameras' macros of one class sit together, so that the camera multiplexer of that class stands at their channels. The read pins face the middle band: the north row uses R0 and MY and the south row MX and R180, which also turns the south row's clock pins toward the root. The south row leaves a gap at its centre for the ``pix_clk`` entry and root. The statistics macros (16.72 x 21.6 um) form a 2x2 stack of two facing pairs in the north-east, between the statistics unit and the statistics pins. The middle band holds the input unit in the west, the mesh store and correction lanes in the centre, the output stage in the east, the statistics unit and FIFO in the north-east and the search lanes in the north centre. Macros are never turned by 90 degrees, since their pins are on M4 along one vertical edge.
+
+Signals use M1 to M7 and the clock trunks M6 and M7. Power uses M1 and M2 rails, M5 straps over the macros to their M4 supply pins, M6 straps no more than 20 um apart over the macro rows, and an M8 and M9 mesh.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Budget
+   * - pixel input (west)
+     - 360 ps input delay on ``pix_clk``
+   * - pixel output (east)
+     - 360 ps output delay on ``pix_clk``
+   * - statistics (north)
+     - 680 ps output delay on ``noc_clk``, 680 ps input delay on ``m_stat_tready``
+   * - uncertainty
+     - 27 ps setup, 8 ps hold, on every clock
+   * - derates
+     - 5% OCV early and late on cells and nets, 4% more late on every cell for aging, 10% on the typical-only macros
+   * - transition
+     - 80 ps on data nets, 50 ps on clock nets
+   * - clock tree
+     - insertion delay at most 350 ps, skew at most 80 ps
+   * - Vt mix
+     - SLVT at most 28% of instances
+   * - idle power
+     - standard cells with all streams in blanking at most 15% of their full-load power
+   * - static IR drop
+     - 2.5% on each rail, with 3 mW for each mesh macro and 2 mW for each statistics macro
+   * - size
+     - about 50,000 instances
