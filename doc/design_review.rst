@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows from DR-11 on were found later, from a second reading of the plan. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A node column boundary falls between the two pixels of a line's first beat (spacing 120 pixels, pixel 0 at u = c + 0.995, pixel 1 at c + 1.003). Lane 0 needs columns c and c+1, lane 1 needs c+1 and c+2, and c and c+2 share a parity class, so one macro would have to return two words in one slot, on every line of that camera.
+     - high
+     - Both lanes use pixel 0's node set, and lane 1's fraction may exceed one by less than one pixel step. Reads happen on a line's first beat and when pixel 0 enters a new column. Scales are limited to 1/8, so a beat needs at most one read.
+     - run ``node_boundary``, against the model
+   * - DR-2
+     - A search read of camera 0's idle macros is granted in the cycle in which a camera 1 beat reads its own macros. The class multiplexer selects camera 1, and the search takes camera 1's nodes as camera 0's. A few reads in every block row are corrupted.
+     - medium
+     - A search read is granted only in a cycle with no correction read and no configuration write.
+     - run ``search_contention`` and the workload, best candidates against the model; assertion in the mesh store
+   * - DR-3
+     - Case A: while ``pix_rst_n`` is held, the look-ahead enables are reset and every root gate stays closed, so gated registers never see the edge that applies their synchronous reset, and ``m_pix_tvalid`` can stay at a power-up 1 (a phantom beat every cycle). Case B: every stream enters vertical blanking with the last row's records, its search pass and the best candidate pending, and the gates close with that work inside.
+     - high
+     - Each root gate is also enabled while its domain's synchronized reset is asserted and while its region reports work in flight.
+     - four-state simulation after reset; run ``blanking_drain``
+   * - DR-4
+     - Case A: ``pix_rst_n`` alone while a record is part-way out on ``m_stat``, which loses its remaining beats and TLAST, and the mirror case with ``noc_rst_n``. Case B: ``pix_rst_n`` alone in the middle of a line, after which the held beat is taken as a line's first and the camera's line and block counts are wrong until its next start of frame.
+     - medium
+     - Records are whole packets in the FIFO, the NoC side loads a whole record into its output buffer and ``pix_rst_n`` does not clear that buffer. Through ``noc_rst_n`` the pixel side drops whole records and counts them. After ``pix_rst_n`` every camera is out of frame until its next start of frame.
+     - run ``reset_alone`` and ``reset_minimum``, with the protocol checker
+   * - DR-5
+     - Camera 0 is at line 60 of a 90-line block row when a packet sets the block height to 45, so the row ends after 61 lines or never and its records mix two grids. A candidate written mid-frame is scored over two settings.
+     - medium
+     - Grid, Bayer phase, mesh settings and candidates are double-buffered for each camera and taken at its next start of frame. Mesh writes take effect from the camera's next line, and the frame's best-candidate record carries mesh_written.
+     - run ``config_mid_frame``, against the model
+   * - DR-6
+     - A dark pair (r = g = 0) or a zero gain has no leading one, so r/g, the hue and the score are undefined. An unclipped ratio of 16383 would need 14 integer bits that a 256-bit record cannot hold for a 120 x 90 block.
+     - medium
+     - A divisor and every log2 argument are taken as at least 1, r/g and b/g saturate below 8 with 13 fraction bits, and the record fields fit a 128 x 128 block.
+     - run ``extreme_values``, against the model
+   * - DR-7
+     - A path between two root-gated regions shares only the clock port and root buffer, so the derates on the rest, the scan flop's clock to output and setup, and a reset gate leave about 630 ps of logic before derate, not 750.
+     - medium
+     - The budget is 630 ps between gated regions, and only control registers have a reset.
+     - placed timing at SS (``runs/``)
+   * - DR-8
+     - With no feed points, sign-off feeds every M9 pin and reads under 1%. Fed at bumps, the statistics stack (8 mW in 45 x 43 um) and each mesh row (24 mW in 182 x 42 um) scale to about 3.3% and 2.6%, and M5 straps met by M6 only at the row edges drop about 4.1%.
+     - medium
+     - Supplies are fed at stated bump positions with one over the statistics stack, and M6 straps are at most 20 um apart over the macro rows.
+     - sign-off ir with power.sources at the bumps; floorplan check of the strap pitch
+   * - DR-9
+     - Synthesis settings alone move the instance count by a fifth or more, so the search lane count nearest 50,000 could follow a mapping switch.
+     - low
+     - The synthesis settings are fixed first, then SEARCH_LANES is chosen within 2 to 6, and the count, settings and choice are recorded.
+     - run record of the first synthesis
+   * - DR-10
+     - Under R0 and MY the south row's read pins lie at the die edge, so 512 read bits run 24 to 42 um up the channels past the write pins, and its clock pins face away from the root.
+     - low
+     - The north row uses R0 and MY, the south row MX and R180.
+     - floorplan check of macro orientation
+   * - DR-11
+     - Nodes 8 pixels apart, pixel 0 at fraction 15/16, so pixel 1 interpolates at 17/16 in the same node set. With left gains 57343 and right gains 65535 the row result is 66047, which wraps to 511 in 16 bits. With 32768 and 0 it is -2048, which wraps to 63488.
+     - high
+     - Each row's horizontal result is clamped to 0 to 65535 before the vertical step, in the design and the model.
+     - run ``node_boundary``; model self-test
+   * - DR-12
+     - Every stream is in blanking and the root gates are closed. ``noc_rst_n`` alone clears the read pointer, but the FIFO's write pointer lies in the gated statistics region, which has no work and no reset of its own domain, so it keeps its value and old records are sent again.
+     - high
+     - The statistics gate is also enabled while the synchronized ``noc_rst_n`` is asserted in the pixel domain, and that synchronizer runs on the ungated clock.
+     - run ``blanking_drain``
+   * - DR-13
+     - A record is half moved from the FIFO to the NoC output buffer when ``pix_rst_n`` clears the FIFO. The two moved beats stay and the next record's four follow, giving a six-beat packet or a hang.
+     - medium
+     - The output buffer loads a whole record in one cycle, so no partial record can stand in it.
+     - run ``reset_alone`` and ``reset_minimum``, with the protocol checker
+   * - DR-14
+     - ``pix_rst_n`` falls in the middle of a mesh-load packet. After the reset the source continues with the remaining data beats, and the decoder takes the first as a header, so the following words overwrite another camera's mesh or settings.
+     - high
+     - ``s_pix_tuser[2]`` marks a configuration packet's header, and after ``pix_rst_n`` configuration beats are discarded until a header arrives.
+     - run ``reset_alone``
+   * - DR-15
+     - New candidates and a new mesh shift are loaded during frame N, and frame N+1 of the same camera starts on the beat after frame N's last line. The last row's search pass runs after that start of frame and is scored with frame N+1's settings.
+     - medium
+     - The search keeps its own copy of each camera's settings, loaded only after the previous frame's best-candidate record has been formed.
+     - run ``config_mid_frame``
