@@ -153,7 +153,7 @@ A configuration packet is a header beat followed by data beats, all with ``s_pix
 Mesh load
 ~~~~~~~~~
 
-Each node takes two data beats. The first carries the R gain in [15:0] and the Gr gain in [31:16], the second the Gb gain in [15:0] and the B gain in [31:16]. The node is written on its second beat. Nodes follow in row-major order from the header's node: after column 32 comes column 0 of the next row. A node outside the 33 x 25 mesh (a header column above 32 or any row above 24) is not written, and a packet that ends after the first beat of a node does not write that node. A mesh write takes effect from the next read of that node, which for a packet between lines is the camera's next line.
+Each node takes two data beats. The first carries the R gain in [15:0] and the Gr gain in [31:16], the second the Gb gain in [15:0] and the B gain in [31:16]. The node is written on its second beat. Nodes follow in row-major order from the header's node: after column 32 comes column 0 of the next row. A node outside the 33 x 25 mesh (a header column above 32 or any row above 24) is not written, and the node after a column above 32 is column 0 of the next row. A packet that ends after the first beat of a node does not write that node. A mesh write takes effect from the next read of that node, which for a packet between lines is the camera's next line.
 
 Gains are unsigned 16-bit numbers with 12 fraction bits (4096 is unit gain).
 
@@ -323,7 +323,7 @@ Each reset is asserted asynchronously and released at any time. Each must be hel
 
 ``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras, puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` is low while the reset is asserted and rises within 8 cycles after its release. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
 
-``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
+``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
 
 Order of requests that meet
 ---------------------------
@@ -335,7 +335,7 @@ Order of requests that meet
    * - Requests
      - Outcome
    * - Correction read, configuration write and search read on one mesh macro
-     - A correction read and a configuration write never share a cycle, because each uses the slot of its own input beat. A search read waits for a cycle with neither, so writes and correction reads take effect in stream order and a search read sees every write ahead of it in time. A best-candidate record whose mesh was written while the frame was scored carries mesh_written, and its score is then not specified.
+     - A correction read and a configuration write never share a cycle, because each uses the slot of its own input beat. A search read waits for a cycle with neither, so writes and correction reads take effect in stream order and a search read sees every write ahead of it in time. A best-candidate record whose mesh was written while the frame was scored carries mesh_written (set only by a node that is actually written), and its score is then not specified.
    * - Record read-accumulate-write against stream-out and search
      - The accumulation of a block's line sums takes the statistics macros first. Stream-out reads each record of a finished row once, after the last accumulation of that row. The sums of a row that is not yet streamed out are never overwritten, provided that every in-frame line is at least 32 blocks wide.
    * - A shadow register written in the cycle of its camera's start of frame
@@ -350,4 +350,10 @@ Order of requests that meet
 Operating rules
 ---------------
 
-The statistics and the search are exact when every in-frame line is at least 32 blocks wide (32 times the block width in pixels). With shorter lines the protocol on every port is kept, but a row may be scored incompletely (row_skipped) or its records may hold sums of the following row.
+The statistics and the search are exact when every in-frame line is at least 32 blocks wide (32 times the block width in pixels). With shorter lines the protocol on every port is kept, but results can be lost:
+
+- A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, and the frame's best-candidate record has row_skipped set.
+- A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
+- A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
+
+Best-candidate records are written when no row is streaming out. When several wait, the lowest camera goes first.

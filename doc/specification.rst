@@ -135,8 +135,8 @@ Units
      - ``portia_stats``
      - ratios, line sums in registers, read-accumulate-write of the records, stream-out
    * - search lanes
-     - ``portia_search_lane`` (SEARCH_LANES) and ``portia_search``
-     - block-centre gains, log2 hue and score of each candidate; reference gains and sequencing of the pass
+     - ``portia_search_lane`` (SEARCH_LANES), ``portia_search_gain`` and ``portia_search``
+     - hue and score of each candidate (``portia_search_lane``), block-centre coordinate, interpolated gain and its log2 for one channel per cycle (``portia_search_gain``, one in each lane and one for the reference), pass sequencing, per-camera settings and best-candidate selection (``portia_search``)
    * - statistics output
      - ``portia_stat_out``
      - packet FIFO from ``pix_clk`` to ``noc_clk`` with Gray-coded pointers, and the output buffer at the north pins
@@ -164,7 +164,7 @@ Statistics records
 
 The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
 
-Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 14 cycles of every block are free for stream-out. Stream-out sends one record in four cycles, so a row leaves in about 130 cycles, well before the next line of a full-width frame reaches the same column.
+Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record in four cycles, so a row leaves in about 130 cycles, well before the next line of a full-width frame reaches the same column.
 
 Pipeline and latency
 --------------------
@@ -184,13 +184,13 @@ Pipeline and latency
    * - 4
      - macro read, camera selection, node cache update
    * - 5, 6
-     - channel selection and horizontal interpolation of both node rows
+     - channel selection and horizontal interpolation of both node rows (partial products in stage 5, their sum in stage 6)
    * - 7, 8
-     - vertical interpolation
+     - row clamp (lane 1), vertical interpolation, unit gain for a camera out of frame
    * - 9 to 11
-     - pixel multiply (14 x 16 bits)
+     - pixel multiply (14 x 16 bits) as two half products, their sum with rounding, clipping
    * - 12
-     - rounding, clipping, output register
+     - output register
 
 The latency is 12 cycles for every beat. Every multiply spans at least two stages. A path between two gated regions has about 630 ps of logic before derate. Only control registers (valid bits, state, counters and configuration) have a reset, so datapath registers carry no reset gate.
 
