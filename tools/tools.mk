@@ -1,0 +1,63 @@
+SYNTH = gatesyn
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy sim
+VERILATE = poppy verilate
+EQCHECK = eqcheck
+
+# $(call content_stamp,STAMP,FILES,SETTINGS) keeps the sha256 of the files' content and the settings in STAMP,
+# and rewrites STAMP only when that sum changes, so a stage that depends on it reruns on content, not on dates
+define content_stamp
+@mkdir -p $(dir $1)
+@sha256sum $2 > $1.list
+@printf '%s\n' '$3' >> $1.list
+@sum=$$(sha256sum < $1.list | cut -c1-64); if [ "$$(cat $1 2>/dev/null)" != "$$sum" ]; then echo $$sum > $1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST))
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/$(TOP).func.sdc
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(GRADE_TCL) /opt/signoff/sdc.tcl \
+	$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_RC)
+
+.PHONY: synth eqcheck equivalence
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+
+# the thread count is left out of the sum, since the netlist is the same at any count
+$(SYNTH_DIR)/inputs.sha256: $(GRADE_TCL) FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOP) $(shell $(SYNTH) --version))
+
+$(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
+	rm -f $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+	$(SYNTH) tools/synth.tcl -top $(TOP) -files $(RTL_LIST) -sdc $(SYNTH_SDC) -out $(SYNTH_DIR) -threads $(THREADS) \
+		-liberty "$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)" -lef "$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
+		-rc $(KIT_RC) -read_dirs "$(GRADE_DIR) /opt/signoff" > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	@tail -n 3 $(SYNTH_DIR)/cells.txt
+
+# equivalence of the placed netlist with the RTL, or of the synthesized one while no placed netlist exists
+EQCHECK_DIR = $(BUILD)/eqcheck
+EQCHECK_NETLIST ?= $(or $(wildcard $(BUILD)/flow/3_place.v),$(SYNTH_NETLIST))
+EQCHECK_WALL_S ?= 3600
+EQCHECK_ARGS = -top $(TOP) -files $(RTL_LIST) -netlist $(EQCHECK_NETLIST) -hints $(SYNTH_DIR)/hints -work $(EQCHECK_DIR) \
+	-liberty "$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)" -clocks "pix_clk noc_clk" -constants "scan_en 0" \
+	-remove_ports "scan_out"
+
+eqcheck equivalence: $(EQCHECK_DIR)/pass
+
+$(EQCHECK_DIR)/inputs.sha256: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$@,$(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 $(RTL_LIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yaml,$(EQCHECK_ARGS) $(shell $(EQCHECK) --version))
+
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
+	rm -f $@
+	tclsh tools/eqcheck.tcl $(EQCHECK_ARGS) -threads $(THREADS) -wall $(EQCHECK_WALL_S)
+	touch $@
