@@ -131,7 +131,7 @@ Every accepted pixel beat leaves on ``m_pix`` exactly 12 ``pix_clk`` cycles afte
 Configuration packets
 ---------------------
 
-A configuration packet is a header beat followed by data beats, all with ``s_pix_tuser[4]`` high, and ends with ``s_pix_tlast``. The header beat has ``s_pix_tuser[2]`` high (start of packet) and every data beat has it low. The camera in ``s_pix_tuser[1:0]`` of the header selects the camera that the packet configures. A beat with ``s_pix_tuser[2]`` high always starts a new packet, abandoning any packet in progress. After ``pix_rst_n``, configuration beats are discarded until a header arrives. A header with ``s_pix_tlast`` is a packet without data. Packets of an unknown type are discarded.
+A configuration packet is a header beat followed by data beats, all with ``s_pix_tuser[4]`` high, and ends with ``s_pix_tlast``. The header beat has ``s_pix_tuser[2]`` high (start of packet) and every data beat has it low. The camera in ``s_pix_tuser[1:0]`` of the header selects the camera that the packet configures. The camera bits of data beats are ignored. A beat with ``s_pix_tuser[2]`` high always starts a new packet, abandoning any packet in progress. After ``pix_rst_n``, configuration beats are discarded until a header arrives. A header with ``s_pix_tlast`` is a packet without data. Packets of an unknown type are discarded.
 
 .. list-table:: Header beat
    :header-rows: 1

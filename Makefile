@@ -1,0 +1,37 @@
+# portia_lsc build: synthesis, layout stages and checks
+# every result is rebuilt from committed files; build/ is scratch
+
+export TOP := portia_lsc
+export BUILD := build
+export THREADS ?= 8
+
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+include constraints/grade.mk
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all lock-bench model-selftest early mutants ci clean
+
+all: place
+
+# sign-off checks of the sources: lock, design description and testbench
+lock-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+# constraints and taps on the placed layout
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
+
+# the reference model against hand-computed cases
+model-selftest:
+	$(SIM) rtl/portia_pkg.sv model/portia_model_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*
