@@ -1,0 +1,12 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $::env(VT_FLAVOURS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# cells and macros, without the power grid over them; a row must cover at least one pixel, or its
+# cells are left out of the picture, which sets 0.25 um a pixel (about 1200 pixels across)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

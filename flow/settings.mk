@@ -1,0 +1,50 @@
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE = asap7sc7p5t
+export VT_FLAVOURS = R L SL
+
+# the kit's narrow cells crowd the pins, and repair must not add scan flops or clock gates
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# floorplan
+export CORE_UTILIZATION = 52
+export OUTLINE_ASPECT = 1.5
+export CORE_MARGIN = 5.4
+
+# macro placement
+export MACRO_CHANNEL = 12
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_TAPPED_ROW = 14
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_SPAN = 60
+
+# taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE = 25
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_SYNC_PATTERN = (^|[./])u_[a-z0-9_]*sync[a-z0-9_]*[./]
+
+# placement
+export PLACE_DENSITY = 0.65
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7
+
+stage_settings = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER
+floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN \
+  MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V PIN_SPAN \
+  TAP_CELL_NAME TAPCELL_DISTANCE
+pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+global_place_settings = $(stage_settings) PLACE_DENSITY SCAN_CHAINS SCAN_SYNC_PATTERN
+place_settings = $(stage_settings) SETUP_SLACK_MARGIN
