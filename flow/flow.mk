@@ -13,6 +13,9 @@ floorplan_inputs = $(NETLIST) $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) \
 pdn_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/pdn.tcl
 global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/scan_stitch.tcl
 place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/place.tcl
+cts_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/cts.tcl
+global_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_route.tcl
+detail_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/detail_route.tcl
 
 # a stamp holds the checksums of a stage's files and the values of its settings, and is rewritten only
 # when they change, so a netlist made again with the same content starts no layout stage
@@ -29,7 +32,7 @@ define run_stage
 	@cat $(FLOW_DIR)/$(2).rpt
 endef
 
-.PHONY: floorplan pdn global-place place check-floorplan check-floorplan-selftest picture flow-always
+.PHONY: floorplan pdn global-place place cts global-route route check-floorplan check-floorplan-selftest picture flow-always
 flow-always:
 
 $(FLOW_DIR)/1_floorplan.stamp: flow-always | $(NETLIST) $(FUNC_SDC) $(GRADE_TCL)
@@ -40,6 +43,12 @@ $(FLOW_DIR)/3_gpl.stamp: flow-always | $(GRADE_TCL)
 	$(call stamp,$(global_place_inputs),$(global_place_settings))
 $(FLOW_DIR)/3_place.stamp: flow-always | $(GRADE_TCL)
 	$(call stamp,$(place_inputs),$(place_settings))
+$(FLOW_DIR)/4_cts.stamp: flow-always | $(GRADE_TCL)
+	$(call stamp,$(cts_inputs),$(cts_settings))
+$(FLOW_DIR)/5_grt.stamp: flow-always | $(GRADE_TCL)
+	$(call stamp,$(global_route_inputs),$(global_route_settings))
+$(FLOW_DIR)/5_route.stamp: flow-always | $(GRADE_TCL)
+	$(call stamp,$(detail_route_inputs),$(detail_route_settings))
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.stamp
 	$(call run_stage,floorplan,1_floorplan)
@@ -49,11 +58,20 @@ $(FLOW_DIR)/3_gpl.odb $(FLOW_DIR)/3_gpl.def &: $(FLOW_DIR)/3_gpl.stamp $(FLOW_DI
 	$(call run_stage,global_place,3_gpl)
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/3_gpl.odb
 	$(call run_stage,place,3_place)
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.stamp $(FLOW_DIR)/3_place.odb
+	$(call run_stage,cts,4_cts)
+$(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/5_grt.def &: $(FLOW_DIR)/5_grt.stamp $(FLOW_DIR)/4_cts.odb
+	$(call run_stage,global_route,5_grt)
+$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def &: $(FLOW_DIR)/5_route.stamp $(FLOW_DIR)/5_grt.odb
+	$(call run_stage,detail_route,5_route)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 global-place: $(FLOW_DIR)/3_gpl.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_grt.odb
+route: $(FLOW_DIR)/5_route.odb
 
 # checks of the placed design against the floorplan and scan targets
 check_floorplan = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -25,6 +25,9 @@ if {[array size mesh] != 16 || [array size stats] != 4} {
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+
+# macros that stand back to back keep apart by the wide-metal spacing of their full M4 obstructions
+set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
 set m4_tracks [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
 set m4_origin [lindex $m4_tracks 0]
 set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
@@ -60,6 +63,7 @@ foreach class {2 3} {
   foreach pair {0 1} {
     set x [place_at $mesh($class,[expr {2 * $pair}]) $x $y MY down]
     set x [place_at $mesh($class,[expr {2 * $pair + 1}]) [expr {$x + $channel}] $y R0 down]
+    set x [expr {$x + $gap}]
   }
 }
 set x [$core xMin]
@@ -68,10 +72,11 @@ foreach class {0 1} {
   foreach pair {0 1} {
     set x [place_at $mesh($class,[expr {2 * $pair}]) $x $y R180 up]
     set x [place_at $mesh($class,[expr {2 * $pair + 1}]) [expr {$x + $channel}] $y MX up]
+    set x [expr {$x + $gap}]
   }
 
   # class 1 ends at the east edge, which leaves the gap for the clock root at the centre
-  set x [expr {[$core xMax] - 4 * $mesh_width - 2 * $channel - 2 * $site_width}]
+  set x [expr {[$core xMax] - 4 * $mesh_width - 2 * $channel - $gap - 3 * $site_width}]
 }
 
 # statistics stack in the north-east corner, part 0 and 1 nearest the statistics unit
@@ -82,7 +87,7 @@ set y [expr {[$core yMax] - $stat_height}]
 foreach {first second} {2 3 0 1} {
   set x [place_at $stats($first) $left $y MY down]
   place_at $stats($second) [expr {$x + $channel}] $y R0 down
-  set y [expr {[[$stats($first) getBBox] yMin] - $stat_height}]
+  set y [expr {[[$stats($first) getBBox] yMin] - $stat_height - $gap}]
 }
 
 # keep cells out of gaps whose rows, less the halos, would be too short to hold a tap
