@@ -164,7 +164,7 @@ Statistics records
 
 The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
 
-Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record in four cycles, so a row leaves in about 130 cycles, well before the next line of a full-width frame reaches the same column.
+Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record every six cycles, four word writes and two idle cycles, so it never outpaces the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high. A row leaves in about 230 cycles (210 ns), and its search pass ends within 320 cycles, before the next line of a full-width frame (at least 512 cycles) reaches the same column.
 
 Pipeline and latency
 --------------------
@@ -228,7 +228,7 @@ The input unit hands each decoded beat down the correction pipeline with a side 
    * - ``stat_frame_end``
      - last beat of a frame; also set with ``stat_frame_start`` when a start of frame ends an open frame, in which case the end is handled first
 
-The configuration unit gives the search, for each camera, the active MESH_SHIFT_U, MESH_SHIFT_V, MESH_SCALE, GRID and candidate registers. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
+The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size and the candidate registers in the same widths. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
 
 The search issues mesh reads with the camera, node row r and node column c of the wanted node set. The store grants a read in a cycle with no correction read and no configuration write, and returns the four class words two cycles later in search order.
 
