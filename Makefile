@@ -11,7 +11,7 @@ include constraints/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all lock-bench model-selftest early mutants ci clean
+.PHONY: all lock-bench model-selftest early mutants coverage ci clean
 
 all: place
 
@@ -21,6 +21,9 @@ lock-bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # constraints and taps on the placed layout
 early: $(FLOW_DIR)/3_place.def

@@ -26,3 +26,30 @@ model = ["model/fakeram7_128x64.sv"]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# estimates from the requirements, added to the macros' own Liberty power
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeram7_128x64 = 2.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, and scan_en is low in functional operation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stat_out.write_pointer_gray*", "u_stat_out.read_pointer_gray*"]
+reason = "Gray-coded record pointers of the statistics FIFO, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_out.fifo_data*", "u_stat_out.fifo_user*"]
+reason = "FIFO words are read on noc_clk only once the synchronized write pointer shows their record"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "noc_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and reach each domain through a three-stage synchronizer"
