@@ -7,6 +7,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without the power grid over them; a row must cover at least one pixel, or its
-# cells are left out of the picture, which sets 0.25 um a pixel (about 1200 pixels across)
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# cells, macros and the clock tree, without the power grid, signal wires and fill over them; a row must
+# cover at least one pixel, or its cells are left out of the picture, which sets 0.25 um a pixel (about
+# 1100 pixels across)
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option [list "Instances/Physical/Fill cell" false] $::env(PICTURE)

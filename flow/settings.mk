@@ -50,6 +50,22 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
 
+# final
+export FILL_CELLS = DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# eco: sign-off's SPEF of each corner, or empty for an extraction of its own
+export ECO_SPEF_SS ?=
+export ECO_SPEF_FF ?=
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+
+# the wires of repaired nets, once routed, came out up to 4 ps slower than the estimates that the repair used
+export ECO_SETUP_SLACK_MARGIN = 5
+
+# the layout stages padded every end to HOLD_SLACK_MARGIN, so that an eco margin only pads again the ends that
+# routing left a little under it (45 ends took 1,900 buffers at 10 ps)
+export ECO_HOLD_SLACK_MARGIN = 0
+
 stage_settings = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER
 floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN \
@@ -62,3 +78,6 @@ cts_settings = $(stage_settings) CTS_GATE_PITCH CTS_WIRE_LAYER CTS_MAX_SKEW CTS_
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 global_route_settings = $(stage_settings) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 detail_route_settings = $(stage_settings) DETAIL_ROUTE_TIME_LIMIT
+final_settings = $(stage_settings) FILL_CELLS
+eco_settings = $(stage_settings) FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN DETAIL_ROUTE_TIME_LIMIT \
+  ECO_SPEF_SS ECO_SPEF_FF PORT_BUFFER_CELL

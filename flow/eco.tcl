@@ -1,0 +1,186 @@
+source flow/libraries.tcl
+source flow/report.tcl
+read_db $::env(FLOW_DIR)/6_final.odb
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set func_sdc $::env(FUNC_SDC)
+
+proc extracted_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(FLOW_DIR)/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
+  }
+}
+
+proc read_mode {sdc} {
+  set ::env(FUNC_SDC) $sdc
+  source flow/constraints.tcl
+  set_propagated_clock [all_clocks]
+}
+
+proc worst_slack {delay corner} {
+  set slack [lindex [slack_sum "" $delay $corner] 0]
+  return [expr {$slack eq "none" ? 0.0 : $slack}]
+}
+
+# data inputs that reach logic other than buffers and inverters
+proc unbuffered_inputs {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $sources} continue
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    foreach load $loads {
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        lappend ports $name
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# every cell as it stands, to find the new, resized and moved ones once the repairs are done
+set started 0
+proc start_eco {} {
+  if {$::started} return
+  set ::started 1
+  remove_fillers
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+}
+
+# parasitics of the sign-off run where they are given, else extracted here
+if {$::env(ECO_SPEF_SS) ne "" && $::env(ECO_SPEF_FF) ne ""} {
+  read_spef -corner ss $::env(ECO_SPEF_SS)
+  read_spef -corner ff $::env(ECO_SPEF_FF)
+} else {
+  extracted_parasitics 7_eco_before
+}
+
+# shift mode first: the crossings that the functional constraints leave out of hold are timed there, and the
+# first change of mode keeps the corners, so that the session ends in the functional mode
+read_mode $::env(SHIFT_SDC)
+
+# port buffers come first, since they add to the hold of the paths behind them
+set ports [unbuffered_inputs]
+puts "unbuffered inputs: {$ports}"
+if {[llength $ports] > 0} {
+  start_eco
+  foreach port $ports {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
+set shift_hold [expr {min([worst_slack min ss], [worst_slack min ff])}]
+set shift_hold_after $shift_hold
+if {$shift_hold < 0} {
+  start_eco
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  set shift_hold_after [expr {min([worst_slack min ss], [worst_slack min ff])}]
+}
+puts [format "shift mode hold: %.1f ps before the eco, %.1f ps after its repair" $shift_hold $shift_hold_after]
+
+# functional mode, with scan_en free for the limits and for hold, as in the layout stages
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+set_mode func
+read_mode $func_sdc
+set setup [worst_slack max ss]
+unset_case_analysis [get_ports scan_en]
+set hold [worst_slack min ff]
+set_case_analysis 0 [get_ports scan_en]
+set limits [limit_violations]
+puts [format "functional mode: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+
+if {$setup < 0} {
+  start_eco
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+}
+if {$hold < 0} {
+  start_eco
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# limits last, since the new buffers load the nets that they join
+if {$limits > 0 || ($started && [limit_violations] > 0)} {
+  start_eco
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set edits {}
+if {$started} {
+
+  # only new and resized cells are legalized; the rest are locked where they stand
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # every net on a changed cell is routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] &&
+        $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    lappend edits $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [llength $edits] cells new, resized or moved, [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_DIR)/7_eco_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+}
+
+global_connect
+check_placement -verbose
+check_supplies
+check_routing $::env(FLOW_DIR)/7_eco_drc.rpt
+
+write_db $::env(FLOW_DIR)/7_eco.odb
+write_def $::env(FLOW_DIR)/7_eco.def
+write_verilog $::env(FLOW_DIR)/7_eco.v
+
+extracted_parasitics 7_eco
+check_endpoints
+report_stage 7_eco [concat [list "eco_cells_changed [llength $edits]"] \
+  [list [format "hold_shift_ps before %.1f after_repair %.1f" $shift_hold $shift_hold_after]] \
+  [list "limit_violations before $limits after [limit_violations]"] \
+  [list "drc_markers $::drc_markers"] [clock_summary]]

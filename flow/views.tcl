@@ -1,0 +1,44 @@
+set views $::env(VIEWS_DIR)
+set top $::env(TOP)
+
+# one corner a session, since with several loaded every timing model takes the slow clock-to-output
+if {$::env(VIEW) eq "timing"} {
+  set corner $::env(VIEW_CORNER)
+  set ::timing_corners [list $corner [string toupper $corner]]
+}
+source flow/libraries.tcl
+read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
+
+switch $::env(VIEW) {
+  abstract {
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+    # the netlist for timing at the top leaves out fill, decap and taps, which have no timing view
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical_only [$master getName] }
+      }
+    }
+    write_verilog -remove_cells $physical_only $views/$top.v
+  }
+  constraints {
+    set ::env(FUNC_SDC) $::env(VIEW_SDC)
+    source flow/constraints.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc $::env(VIEW_OUT)
+  }
+  timing {
+    set ::env(FUNC_SDC) $::env(VIEW_SDC)
+    source flow/constraints.tcl
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $views/${top}_$corner.spef
+    read_spef $views/${top}_$corner.spef
+    write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+  }
+  default {
+    error "unknown view $::env(VIEW)"
+  }
+}
