@@ -321,7 +321,7 @@ Resets
 
 Each reset is asserted asynchronously and released at any time. Each must be held low for at least 16 cycles of ``pix_clk`` and 16 cycles of ``noc_clk``, with both clocks running.
 
-``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras, puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` is low while the reset is asserted and rises within 8 cycles after its release. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
+``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras, puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
 
 ``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
 

@@ -250,7 +250,7 @@ Resets
 
 Control registers use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset input passes a three-stage synchronizer in its own domain and another in the other domain, so that either reset clears both sides of the FIFO. The synchronizers are clocked by the ungated clocks.
 
-``pix_rst_n`` alone resets the whole pixel domain: the input unit, configuration, the correction pipeline, the statistics state and masks, the search, and the FIFO's write side. In the NoC domain it clears the read pointer but not the output buffer, so a record that has begun on ``m_stat``, or lies whole in the buffer, is still sent whole. After the release ``s_pix_tready`` rises four cycles after the synchronized reset falls, and each camera is out of frame until its next start of frame. Configuration beats are discarded until the next packet header.
+``pix_rst_n`` alone resets the whole pixel domain: the input unit, configuration, the correction pipeline, the statistics state and masks, the search, and the FIFO's write side. In the NoC domain it clears the read pointer but not the output buffer, so a record that has begun on ``m_stat``, or lies whole in the buffer, is still sent whole. ``s_pix_tready`` falls with the synchronized reset, so that no port path runs from the reset pin. After the release ``s_pix_tready`` rises four cycles after the synchronized reset falls, and each camera is out of frame until its next start of frame. Configuration beats are discarded until the next packet header.
 
 ``noc_rst_n`` alone resets the NoC domain (read pointer, output buffer, synchronizers) and, through its pixel-domain synchronizer, the FIFO's write pointer. While the synchronized reset is asserted in the pixel domain, every record is dropped and counted, and the next record written carries the count.
 
