@@ -28,3 +28,22 @@ if {[llength $no_twin] > 0} {
   error "[llength $no_twin] registers have no scan twin"
 }
 puts "scan swap: $swapped flops"
+
+# synthesis ties the test enable of the clock gates that it infers low, so the flops behind them would
+# not shift: every clock gate takes scan_en on SE
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    set tie [$enable getNet]
+    $enable disconnect
+    $enable connect $scan_enable
+    if {$tie ne "NULL" && $tie ne $scan_enable && [llength [$tie getITerms]] == 1} {
+      set driver [[lindex [$tie getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+    incr gates
+  }
+}
+puts "scan swap: $gates clock gates on scan_en"
