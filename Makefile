@@ -10,8 +10,9 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 include constraints/grade.mk
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all lock-bench model-selftest early mutants coverage ci clean
+.PHONY: all lock-bench model-selftest early mutants coverage signoff ci clean
 
 all: place
 
@@ -32,6 +33,11 @@ early: $(FLOW_DIR)/3_place.def
 # the reference model against hand-computed cases
 model-selftest:
 	$(SIM) rtl/portia_pkg.sv model/portia_model_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1
+
+# the whole sign-off: every check of the command on the final layout, then the project's own checks
+signoff: eco views
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) -k checks
 
 ci:
 	bash .ci/run

@@ -1,0 +1,182 @@
+CHECK_DIR = $(BUILD)/checks
+CHECK_THREADS ?= 4
+FINAL_DEF ?= $(FLOW_DIR)/7_eco.def
+FINAL_NETLIST ?= $(FLOW_DIR)/7_eco.v
+FINAL_SPEF ?= $(CHECK_DIR)/$(notdir $(basename $(FINAL_DEF))).spef
+FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/3_gpl.chains
+POWER_PARASITICS ?= $(FINAL_SPEF)
+
+FUNC_MODE_SDC = constraints/$(TOP).func.sdc
+MODE_SDCS = $(FUNC_MODE_SDC) constraints/$(TOP).shift.sdc
+CLOCK_MODES = func shift
+CLOCK_CORNERS = SS TT FF
+check_session = $(OPENROAD) -no_init -no_splash -exit
+
+# simulation models: the memories, the clock gate, and the kit's cells from their typical Liberty
+MEMORY_MODELS = model/fakeram_256x64.sv model/fakeram7_128x64.sv
+CLOCK_GATE_MODEL = tests/models/ICGx2_ASAP7_75t_L.sv
+KIT_TYPICAL_LIBS = $(foreach vt,$(KIT_VTS),\
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+CELL_MODELS = $(CHECK_DIR)/models/cells.v
+PHYSICAL_MODELS = $(CHECK_DIR)/models/physical.v
+GATE_MODELS = $(CELL_MODELS) $(PHYSICAL_MODELS) $(CLOCK_GATE_MODEL) $(MEMORY_MODELS)
+
+.PHONY: checks checks-selftest check-grade check-clock-layers check-clock-tree check-vt check-idle-power \
+	check-outline check-reset-x check-scan check-grade-selftest check-clock-layers-selftest \
+	check-clock-tree-selftest check-vt-selftest check-idle-power-selftest check-outline-selftest \
+	check-reset-x-selftest check-scan-selftest
+
+checks: check-grade check-clock-layers check-clock-tree check-vt check-idle-power check-outline check-reset-x check-scan
+
+checks-selftest: check-grade-selftest check-clock-layers-selftest check-clock-tree-selftest check-vt-selftest \
+	check-idle-power-selftest check-outline-selftest check-reset-x-selftest check-scan-selftest
+
+# $(call run_check,COMMAND,LOG) keeps the whole log and shows the check's own lines
+run_check = mkdir -p $(dir $(2)); status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	grep -v '^\[\(INFO\|WARNING\)' $(2); exit $$status
+
+# $(call expect_miss,NAME,COMMAND,PATTERN) passes only if COMMAND fails and its log holds PATTERN
+define expect_miss
+	@mkdir -p $(CHECK_DIR)/selftest
+	@if $(2) > $(CHECK_DIR)/selftest/$(1).log 2>&1; then \
+	  echo "$(1)-selftest: the check passed a bad input"; exit 1; fi
+	@grep -q '$(3)' $(CHECK_DIR)/selftest/$(1).log || { tail -n 20 $(CHECK_DIR)/selftest/$(1).log; \
+	  echo "$(1)-selftest: the check failed, but not on the planted fault"; exit 1; }
+	@echo "$(1)-selftest: the bad input was refused: $$(grep -m1 '$(3)' $(CHECK_DIR)/selftest/$(1).log)"
+endef
+
+# grade
+check-grade: $(GRADE_TCL)
+	@$(call run_check,tclsh scripts/check_grade.tcl $(GRADE_TCL) $(GRADE_DIR)/grade.rpt $(MODE_SDCS),$(CHECK_DIR)/grade.log)
+
+check-grade-selftest:
+	$(call expect_miss,check-grade,tclsh scripts/check_grade.tcl tests/cases/grade_loose/grade.tcl \
+	  tests/cases/grade_loose/grade.rpt tests/cases/grade_loose/mode.sdc,^MISS grade cell_late=1.05)
+
+# parasitics of the final layout
+$(FINAL_SPEF): $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$< CHECK_SPEF=$@ $(check_session) scripts/extract_spef.tcl \
+	  > $(basename $@).extract.log 2>&1 || { tail -n 20 $(basename $@).extract.log; rm -f $@; exit 1; }
+
+# clock tree layers
+check-clock-layers: $(FINAL_DEF) $(GRADE_TCL)
+	@$(call run_check,CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_MODE_SDC) \
+	  $(check_session) scripts/check_clock_layers.tcl,$(CHECK_DIR)/clock_layers.log)
+
+check-clock-layers-selftest:
+	$(call expect_miss,check-clock-layers,env CHECK_DEF=tests/cases/clock_layers_bad/layout.def \
+	  CHECK_SDC=tests/cases/clock_layers_bad/mode.sdc \
+	  $(check_session) scripts/check_clock_layers.tcl,^MISS clock_layers 1 trunk nets)
+
+# insertion delay, skew and slew of the clock tree in every mode at every corner
+check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF) $(GRADE_TCL)
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECK_DIR)/clock_tree/$$mode.$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    CHECK_SDC=constraints/$(TOP).$$mode.sdc $(check_session) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -v '^\[\(INFO\|WARNING\)' $$log; done; done; \
+	if [ $$status -ne 0 ]; then echo "worst of each miss:"; \
+	  cat $(CHECK_DIR)/clock_tree/*.log | grep '^MISS' | sort -k2,2 -k3,3nr | awk '!seen[$$2]++'; fi; \
+	exit $$status
+
+check-clock-tree-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest
+	@CHECK_THREADS=1 CHECK_DEF=tests/cases/clock_tree_bad/layout.def CHECK_SPEF=$(CHECK_DIR)/selftest/clock_tree_bad.spef \
+	  $(check_session) scripts/extract_spef.tcl > $(CHECK_DIR)/selftest/clock_tree_bad.extract.log 2>&1
+	$(call expect_miss,check-clock-tree,env CHECK_MODE=func CHECK_CORNER=TT \
+	  CHECK_DEF=tests/cases/clock_tree_bad/layout.def CHECK_SPEF=$(CHECK_DIR)/selftest/clock_tree_bad.spef \
+	  CHECK_SDC=tests/cases/clock_tree_bad/mode.sdc $(check_session) scripts/check_clock_tree.tcl,^MISS clock_skew_ps)
+
+# share of SLVT instances
+check-vt: $(FINAL_NETLIST)
+	@$(call run_check,tclsh scripts/check_vt.tcl $(FINAL_NETLIST),$(CHECK_DIR)/vt.log)
+
+check-vt-selftest:
+	$(call expect_miss,check-vt,tclsh scripts/check_vt.tcl tests/cases/vt_heavy.v,^MISS slvt_share)
+
+# outline and utilization
+check-outline: $(FINAL_DEF) $(FLOORPLAN_DEF)
+	@$(call run_check,CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  $(check_session) scripts/check_outline.tcl,$(CHECK_DIR)/outline.log)
+
+check-outline-selftest:
+	$(call expect_miss,check-outline,env CHECK_DEF=tests/cases/outline_bad/layout.def \
+	  CHECK_FLOORPLAN_DEF=tests/cases/outline_bad/layout.def $(check_session) scripts/check_outline.tcl,^MISS outline_ratio)
+
+# control outputs after both resets, in four states from an unknown start
+RESET_X_FILES = $(RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
+
+check-reset-x:
+	@$(call run_check,$(SIM) $(RESET_X_FILES) --top reset_x_tb --seed 1,$(CHECK_DIR)/reset_x.log)
+
+check-reset-x-selftest:
+	$(call expect_miss,check-reset-x,$(SIM) $(RESET_X_FILES) --top reset_x_tb --seed 1 +reset_cycles=1,m_pix_tvalid [1-9])
+
+# models for netlist simulation, kept in the build folder
+$(CELL_MODELS): $(KIT_TYPICAL_LIBS)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $(KIT_TYPICAL_LIBS); write_verilog -noattr $@"
+
+# taps, fill and decap have no function and no Liberty view, so each becomes an empty module
+$(PHYSICAL_MODELS): $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' $< | sort -u | awk '{print "module " $$1 ";\nendmodule"}' > $@
+
+# scan shift through every chain of the final netlist
+scan_lengths = $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' $(SCAN_CHAIN_LIST))
+
+check-scan: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS) $(PHYSICAL_MODELS)
+	@$(call run_check,$(SIM) $(GATE_MODELS) $(FINAL_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
+	  $(scan_lengths),$(CHECK_DIR)/scan.log)
+
+check-scan-selftest: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS) $(PHYSICAL_MODELS)
+	@mkdir -p $(CHECK_DIR)/selftest
+	@tclsh scripts/cut_scan_chain.tcl $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) 0 $(CHECK_DIR)/selftest/scan_cut.v
+	$(call expect_miss,check-scan,$(SIM) $(GATE_MODELS) $(CHECK_DIR)/selftest/scan_cut.v tests/scan_shift_tb.sv \
+	  --top scan_shift_tb --seed 1 $(scan_lengths),^broken chains 0\b)
+
+# standard-cell power in blanking against full load, from the workload on the final netlist
+POWER_DIR = $(CHECK_DIR)/power
+BENCH_FILES = rtl/portia_pkg.sv rtl/portia_tables_pkg.sv model/portia_model_pkg.sv tb/portia_tb_pkg.sv \
+	tb/portia_axis_checker.sv tb/portia_tb.sv
+WORKLOAD = $(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top portia_tb --seed 1 +test=workload +period_ns=0.909
+power_session = CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_MODE_SDC) CHECK_PARASITICS=$(POWER_PARASITICS) \
+	CHECK_SCOPE=portia_tb/dut $(check_session) scripts/check_idle_power.tcl
+
+# the two windows come from the figures of a first run
+check-idle-power: $(FINAL_NETLIST) $(FINAL_DEF) $(filter-out placement,$(POWER_PARASITICS)) $(CELL_MODELS) $(PHYSICAL_MODELS) $(GRADE_TCL)
+	@test -n '$(value sim_window)' || { echo "the simulator's window options are not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@$(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(WORKLOAD) > $(POWER_DIR)/workload.log 2>&1 \
+	  && tail -n 1 $(POWER_DIR)/workload.log | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(POWER_DIR)/workload.log; echo "the workload does not pass on $(FINAL_NETLIST)"; exit 1; }
+	@grep '^FIGURE \(load\|idle\)_' $(POWER_DIR)/workload.log
+	@set -e; window() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {printf "%d", $$3 * 1000 + 0.5}' \
+	  $(POWER_DIR)/workload.log; }; \
+	for part in load idle; do \
+	  start=$$(window $${part}_start_ns); end=$$(window $${part}_end_ns); \
+	  [ -n "$$start" ] && [ -n "$$end" ] || { echo "the workload printed no $$part window"; exit 1; }; \
+	  echo "$$part window: $$start to $$end ps"; \
+	  $(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(WORKLOAD) \
+	    $(call sim_window,$(POWER_DIR)/$$part.saif,portia_tb.dut,$$start,$$end) > $(POWER_DIR)/$$part.log 2>&1 || true; \
+	  $(call sim_window_ended,$(POWER_DIR)/$$part.saif) \
+	    || { tail -n 20 $(POWER_DIR)/$$part.log; echo "the $$part run did not reach the end of its window"; exit 1; }; \
+	done
+	@$(call run_check,CHECK_WINDOW=load CHECK_SAIF=$(POWER_DIR)/load.saif CHECK_FIGURE=$(POWER_DIR)/load.mw \
+	  $(power_session),$(POWER_DIR)/load_power.log)
+	@$(call run_check,CHECK_WINDOW=idle CHECK_SAIF=$(POWER_DIR)/idle.saif CHECK_FIGURE=$(POWER_DIR)/idle.mw \
+	  CHECK_LOAD_FIGURE=$(POWER_DIR)/load.mw $(power_session),$(POWER_DIR)/idle_power.log)
+
+# the idle window's activity against itself as full load gives 100%
+check-idle-power-selftest:
+	@test -f $(POWER_DIR)/idle.saif -a -f $(POWER_DIR)/idle.mw || { echo "check-idle-power has not run"; exit 1; }
+	$(call expect_miss,check-idle-power,env CHECK_WINDOW=idle CHECK_SAIF=$(POWER_DIR)/idle.saif \
+	  CHECK_FIGURE=$(CHECK_DIR)/selftest/idle.mw CHECK_LOAD_FIGURE=$(POWER_DIR)/idle.mw \
+	  $(power_session),^MISS idle_power 100.0%)
