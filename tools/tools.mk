@@ -61,3 +61,9 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
 	rm -f $@
 	tclsh tools/eqcheck.tcl $(EQCHECK_ARGS) -threads $(THREADS) -wall $(EQCHECK_WALL_S)
 	touch $@
+# simulator threads, and a run that records the activity of one window: $(call sim_window,SAIF,SCOPE,FROM_PS,TO_PS)
+# records SCOPE from FROM_PS and stops the run at TO_PS; $(call sim_window_ended,SAIF) passes only if the run
+# got there, and removes the escapes that the simulator puts before '.' and '$' in names, which the timer keeps
+SIM_THREADS = --threads $(1) --build-threads $(1)
+sim_window = --activity $(1).raw --activity-scope $(2) --activity-from $(3) -timeout $(4) --status $(1).status --status-ended
+sim_window_ended = grep -q '^timeout ' $(1).status && sed -e 's/\\\([.$$]\)/\1/g' $(1).raw > $(1)
