@@ -47,6 +47,22 @@ proc unbuffered_inputs {} {
   return $ports
 }
 
+# data outputs driven by a gate other than a buffer, an inverter or a register
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach port [all_outputs] {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+    foreach driver $drivers {
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_sequential]} {
+        lappend ports [get_full_name $port]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 # every cell as it stands, to find the new, resized and moved ones once the repairs are done
 set started 0
 proc start_eco {} {
@@ -74,6 +90,16 @@ read_mode $::env(SHIFT_SDC)
 # port buffers come first, since they add to the hold of the paths behind them
 set ports [unbuffered_inputs]
 puts "unbuffered inputs: {$ports}"
+if {[llength $ports] > 0} {
+  start_eco
+  foreach port $ports {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
+set ports [unbuffered_outputs]
+puts "unbuffered outputs: {$ports}"
 if {[llength $ports] > 0} {
   start_eco
   foreach port $ports {
@@ -123,7 +149,7 @@ if {$hold < 0} {
 if {$limits > 0 || ($started && [limit_violations] > 0)} {
   start_eco
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
 }
 

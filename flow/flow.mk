@@ -15,8 +15,8 @@ pdn_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/pdn.tcl
 global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/scan_stitch.tcl
 place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/place.tcl
 cts_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/cts.tcl
-global_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_route.tcl
-detail_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/detail_route.tcl
+global_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_route.tcl $(ROUTE_HOOKS)
+detail_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/detail_route.tcl $(ROUTE_HOOKS)
 final_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/final.tcl
 eco_inputs = $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_TCL) $(stage_scripts) flow/eco.tcl $(ECO_SPEF_SS) $(ECO_SPEF_FF)
 

@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# clock trunks keep to their layers; the procedure comes from the tool folder, since the per-net layer
+# range is the router's own command
+source $::env(ROUTE_HOOKS)
+clock_trunk_layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+
 global_route -congestion_report_file $::env(FLOW_DIR)/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

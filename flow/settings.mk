@@ -43,6 +43,11 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
 export HOLD_SLACK_MARGIN = 10
 
+# the tree takes LVT buffers, because its seven to ten stages of RVT buffers came to 362 ps of insertion at SS
+export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L
+
 # routing
 export DETAIL_ROUTE_TIME_LIMIT = 2400
 export MIN_ROUTING_LAYER = M2
@@ -66,6 +71,10 @@ export ECO_SETUP_SLACK_MARGIN = 5
 # routing left a little under it (45 ends took 1,900 buffers at 10 ps)
 export ECO_HOLD_SLACK_MARGIN = 0
 
+# percent of the slew and capacitance limits kept in hand by the eco repair, since the nets that it routes again
+# came out up to 4 % slower than the extraction that it repaired against
+export ECO_LIMIT_MARGIN = 10
+
 stage_settings = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER
 floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN \
@@ -74,10 +83,11 @@ floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPEC
 pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 global_place_settings = $(stage_settings) PLACE_DENSITY SCAN_CHAINS SCAN_SYNC_PATTERN
 place_settings = $(stage_settings) SETUP_SLACK_MARGIN
-cts_settings = $(stage_settings) CTS_GATE_PITCH CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+cts_settings = $(stage_settings) CTS_GATE_PITCH CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 global_route_settings = $(stage_settings) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 detail_route_settings = $(stage_settings) DETAIL_ROUTE_TIME_LIMIT
 final_settings = $(stage_settings) FILL_CELLS
-eco_settings = $(stage_settings) FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN DETAIL_ROUTE_TIME_LIMIT \
+eco_settings = $(stage_settings) FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_LIMIT_MARGIN \
+  DETAIL_ROUTE_TIME_LIMIT \
   ECO_SPEF_SS ECO_SPEF_FF PORT_BUFFER_CELL
