@@ -67,3 +67,6 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
 SIM_THREADS = --threads $(1) --build-threads $(1)
 sim_window = --activity $(1).raw --activity-scope $(2) --activity-from $(3) -timeout $(4) --status $(1).status --status-ended
 sim_window_ended = grep -q '^timeout ' $(1).status && sed -e 's/\\\([.$$]\)/\1/g' $(1).raw > $(1)
+
+# the router's own commands that the layout stages call, kept apart from the stage scripts
+export ROUTE_HOOKS = tools/route_hooks.tcl

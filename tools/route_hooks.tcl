@@ -1,0 +1,40 @@
+# clock trunks: the router's own per-net layer range
+# a trunk net is reached from a clock port through buffers, inverters and the root clock gates (u_gate_*),
+# and every load on it is one of those; nets that reach a register, a macro or an inferred gate are leaves
+proc clock_trunk_layers {layers} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach port {pix_clk noc_clk} {
+    lappend front [[$block findBTerm $port] getNet]
+  }
+  set trunks {}
+  set seen {}
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set next {}
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set root_gate [expr {[string match ICG* $master] && [string match *u_gate_* [$inst getName]]}]
+      if {[regexp {^(BUF|INV)} $master] || $root_gate} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      } else {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      lappend trunks [$net getName]
+      lappend front {*}$next
+    }
+  }
+  if {[llength $trunks] == 0} { error "no clock trunk net found" }
+  set_net_routing -layers $layers [get_nets $trunks]
+  puts "clock trunks on $layers: [llength $trunks] nets"
+}
