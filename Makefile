@@ -36,8 +36,10 @@ model-selftest:
 
 # the whole sign-off: every check of the command on the final layout, then the project's own checks
 signoff: eco views
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run

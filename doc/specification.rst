@@ -266,7 +266,7 @@ Scan is full scan with eight chains, stitched by placement. Chains 0 to 6 hold t
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wide along x, sized at RTL freeze for 52% utilization of standard cells and macros at the floorplan. A first estimate is 19,700 um2 of cells and macros (12,680 um2 of macros), so a core near 240 x 160 um.
+The outline is a 3:2 rectangle, wide along x, sized at RTL freeze for 52% utilization of standard cells and macros at the floorplan. At RTL freeze the synthesized netlist has 8,701 um2 of standard cells beside 12,680 um2 of macros, which gives a die of 261.63 x 174.42 um (45,634 um2) with a core 5.4 um inside it.
 
 The mesh macros (16.72 x 42 um) stand in two rows of eight. The even node-row classes (0 and 1) run along the south edge and the odd ones (2 and 3) along the north edge. Each row is built from facing pairs with pins toward one shared channel of about 12 um, and the four cameras' macros of one class sit together, so that the camera multiplexer of that class stands at their channels. The read pins face the middle band: the north row uses R0 and MY and the south row MX and R180, which also turns the south row's clock pins toward the root. The south row leaves a gap at its centre for the ``pix_clk`` entry and root. The statistics macros (16.72 x 21.6 um) form a 2x2 stack of two facing pairs in the north-east, between the statistics unit and the statistics pins. The middle band holds the input unit in the west, the mesh store and correction lanes in the centre, the output stage in the east, the statistics unit and FIFO in the north-east and the search lanes in the north centre. Macros are never turned by 90 degrees, since their pins are on M4 along one vertical edge.
 

@@ -43,3 +43,66 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      -
      - 10,740
      - placement_first.rst
+   * - place-3
+     - placement
+     - +26.6
+     - 0
+     - -8.8 (ideal clocks)
+     - 
+     - 
+     - 10,412
+     - signoff_first.rst
+   * - cts-1
+     - clock tree
+     - +24.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 10,998
+     - clock_tree_layers.rst
+   * - grt-1
+     - global route
+     - +23.5
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 11,157
+     - clock_tree_layers.rst
+   * - route-1
+     - detailed route
+     - +23.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 11,157
+     - clock_tree_layers.rst
+   * - eco-1
+     - ECO (7_eco)
+     - +4.7 (all groups)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 11,187
+     - clock_tree_layers.rst
+   * - signoff-1
+     - whole sign-off, func and shift
+     - +4.4 (func SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 11,358
+     - signoff_first.rst
+   * - signoff-2
+     - whole sign-off, func and shift
+     - +3.9 (func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 11,187
+     - signoff_first.rst
