@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - The specification states that each macro gate is a leaf of its region's tree. The clock-layer check classes the net into a gate below the root gates, and the net from it, as leaf nets.
      - check-clock-layers
+   * - DR-19
+     - The 2,048 word registers now sit under 32 gates instead of one. Scan chains are ordered by gate within their strips, so each chain that holds FIFO words gains up to about 32 links between gate trees, and such links took most of the shift-mode hold buffers in release 1.0.
+     - low
+     - No design change. The hold buffers on scan links are counted by class.
+     - ``make instance-classes``; check-scan
+   * - DR-20
+     - Without the enable multiplexer, ``wr_data`` (33 loads a bit) reaches each word's D pin with less minimum delay, so hold at FF can need buffers there.
+     - low
+     - No design change. Hold is repaired by the layout stages.
+     - sign-off hold at FF
+   * - DR-21
+     - The first text of the change gave each word a write rate (under once in 500 cycles) that the grid does not bound: a block height of one gives 32 records a 3,840-pixel line, so a word is written every 480 cycles. It also called the word gates leaves like the macro gates, and stated the synthesis gating rule after the paragraph that relied on it and without its exceptions.
+     - low
+     - The specification states the synthesis rule with its exceptions first, gives no rate, and says that each word gate drives its registers through leaf buffers.
+     - this review
+   * - DR-22
+     - The change takes the synthesized netlist from 49,937 to 45,764 instances, about 8% under the plan's estimate of 50,000, while the README still gave the release 1.0 figures.
+     - low
+     - The README gives the counts of both releases. The specification's ceiling of 100,000 instances is unchanged.
+     - synthesis cell count; sign-off size

@@ -245,6 +245,10 @@ A root gate is enabled in any cycle in which one of these holds:
 
 Each of the 20 macros also has its own clock gate inside its wrapper, enabled by the macro's chip enable (``ce_in``) of the same cycle. A fakeram macro draws its clock power on every edge, whether or not it is enabled, and in a normal line only the active camera's four mesh macros are read, and only at node column changes and in the search's free cycles. The gate stands behind the region's root gate, so a macro is clocked only when both are open. It is a leaf of its region's tree: the tree builder balances the macro's clock pin with the registers, and the net into the gate is a leaf net. The chip enable still reaches the macro, so its function is that of the ungated macro.
 
+Behind the root gates, synthesis puts a gate on each set of 16 or more register bits that share an enable. It leaves the enable multiplexer in place where the enable is late or untimed, and on registers at which a timing exception starts.
+
+The FIFO's words (eight records of four 64-bit words) start the crossing exceptions, so each word has a clock gate of its own in the RTL, behind the statistics root gate. It is enabled in the cycle in which the write side takes that word (``wr_valid`` with the word's index equal to the write pointer and word count), so only one of the 32 gates opens for a word written and none in other cycles. Each gate drives its 64 registers through leaf buffers, as the gates that synthesis puts in do.
+
 The ICG cells' test enable is ``scan_en``.
 
 Resets
