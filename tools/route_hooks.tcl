@@ -38,3 +38,18 @@ proc clock_trunk_layers {layers} {
   set_net_routing -layers $layers [get_nets $trunks]
   puts "clock trunks on $layers: [llength $trunks] nets"
 }
+
+# setup repair gives slack beyond its target back for area and power, and the port buffers stay; the settings
+# are kept in the database, so the later stages follow them too
+proc repairs_spend_slack {} {
+  set_opt_config -spend_slack 1 -keep_port_buffers 1
+}
+
+proc repairs_keep_slack {} {
+  set_opt_config -spend_slack 0
+}
+
+# hold repair lifts the ends under the margin to it, and pads no end that already meets it
+proc repair_hold_to_margin {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
