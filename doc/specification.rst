@@ -267,7 +267,7 @@ Minimum reset length. The reset must reach every register through its three-stag
 Scan
 ~~~~
 
-Scan is full scan with eight chains, stitched by placement. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. Chains do not mix clock domains without a lockup latch, and no chain ends on a synchronizer's first stage. In shift mode both clocks run at 10 ns. The scan ports are declared in the RTL with ``scan_out`` driven low, and the flow connects them.
+Scan is full scan with eight chains, stitched by placement. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. Chains do not mix clock domains without a lockup latch, and no chain ends on a synchronizer's first stage. In shift mode both clocks run at 10 ns, and both resets are held inactive, since no flop loads from its D input. The scan ports are declared in the RTL with ``scan_out`` driven low, and the flow connects them.
 
 Floorplan
 ---------

@@ -71,8 +71,9 @@ repair_design
 
 # the constraints hold scan_en low, so it is lifted for hold repair to cover the shift paths too
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(ROUTE_HOOKS)
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_to_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

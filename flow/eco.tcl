@@ -24,44 +24,8 @@ proc worst_slack {delay corner} {
   return [expr {$slack eq "none" ? 0.0 : $slack}]
 }
 
-# data inputs that reach logic other than buffers and inverters
-proc unbuffered_inputs {} {
-  set sources {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
-  }
-  set ports {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $sources} continue
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
-    if {[llength $loads] == 0} continue
-    foreach load $loads {
-      set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-        lappend ports $name
-        break
-      }
-    }
-  }
-  return $ports
-}
-
-# data outputs driven by a gate other than a buffer, an inverter or a register
-proc unbuffered_outputs {} {
-  set ports {}
-  foreach port [all_outputs] {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
-    foreach driver $drivers {
-      set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_sequential]} {
-        lappend ports [get_full_name $port]
-        break
-      }
-    }
-  }
-  return $ports
-}
+source flow/ports.tcl
+source $::env(ROUTE_HOOKS)
 
 # every cell as it stands, to find the new, resized and moved ones once the repairs are done
 set started 0
@@ -88,31 +52,18 @@ if {$::env(ECO_SPEF_SS) ne "" && $::env(ECO_SPEF_FF) ne ""} {
 read_mode $::env(SHIFT_SDC)
 
 # port buffers come first, since they add to the hold of the paths behind them
-set ports [unbuffered_inputs]
-puts "unbuffered inputs: {$ports}"
+set ports [concat [unbuffered_inputs] [unbuffered_outputs]]
+puts "unbuffered ports: {$ports}"
 if {[llength $ports] > 0} {
   start_eco
-  foreach port $ports {
-    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
-  }
-}
-
-set ports [unbuffered_outputs]
-puts "unbuffered outputs: {$ports}"
-if {[llength $ports] > 0} {
-  start_eco
-  foreach port $ports {
-    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
-  }
+  buffer_ports_named $ports
 }
 
 set shift_hold [expr {min([worst_slack min ss], [worst_slack min ff])}]
 set shift_hold_after $shift_hold
 if {$shift_hold < 0} {
   start_eco
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_hold_to_margin $::env(ECO_HOLD_SLACK_MARGIN)
   set shift_hold_after [expr {min([worst_slack min ss], [worst_slack min ff])}]
 }
 puts [format "shift mode hold: %.1f ps before the eco, %.1f ps after its repair" $shift_hold $shift_hold_after]
@@ -134,6 +85,9 @@ set_case_analysis 0 [get_ports scan_en]
 set limits [limit_violations]
 puts [format "functional mode: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
+# the layout stages give slack beyond their target back for area, which at the last repair would leave the
+# few ends that it cannot reach behind
+repairs_keep_slack
 if {$setup < 0} {
   start_eco
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
@@ -141,7 +95,7 @@ if {$setup < 0} {
 if {$hold < 0} {
   start_eco
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_hold_to_margin $::env(ECO_HOLD_SLACK_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
 }
 

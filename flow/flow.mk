@@ -12,13 +12,14 @@ stage_scripts = flow/libraries.tcl flow/constraints.tcl flow/report.tcl
 floorplan_inputs = $(NETLIST) $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) \
   flow/floorplan.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/taps.tcl
 pdn_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/pdn.tcl
-global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/scan_stitch.tcl
-place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/place.tcl
-cts_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/cts.tcl
+global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/scan_stitch.tcl $(ROUTE_HOOKS)
+place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/place.tcl flow/ports.tcl
+cts_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/cts.tcl $(ROUTE_HOOKS)
 global_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_route.tcl $(ROUTE_HOOKS)
 detail_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/detail_route.tcl $(ROUTE_HOOKS)
 final_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/final.tcl
-eco_inputs = $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_TCL) $(stage_scripts) flow/eco.tcl $(ECO_SPEF_SS) $(ECO_SPEF_FF)
+eco_inputs = $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_TCL) $(stage_scripts) flow/eco.tcl flow/ports.tcl $(ROUTE_HOOKS) \
+  $(ECO_SPEF_SS) $(ECO_SPEF_FF)
 
 # a stamp holds the checksums of a stage's files and the values of its settings, and is rewritten only
 # when they change, so a netlist made again with the same content starts no layout stage

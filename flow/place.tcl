@@ -3,6 +3,12 @@ source flow/report.tcl
 read_db $::env(FLOW_DIR)/3_gpl.odb
 source flow/constraints.tcl
 
+# ports that drive logic get their buffer here, so that every repair sees it
+source flow/ports.tcl
+set ports [concat [unbuffered_inputs] [unbuffered_outputs]]
+puts "unbuffered ports: {$ports}"
+buffer_ports_named $ports
+
 estimate_parasitics -placement
 
 # the constraints hold scan_en low, and repair leaves a constant net unbuffered, so the case is lifted

@@ -37,6 +37,7 @@ export SCAN_SYNC_PATTERN = (^|[./])u_[a-z0-9_]*sync[a-z0-9_]*[./]
 # placement
 export PLACE_DENSITY = 0.65
 export SETUP_SLACK_MARGIN = 0
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # clock tree
 export CTS_GATE_PITCH = 4
@@ -44,7 +45,9 @@ export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
-export HOLD_SLACK_MARGIN = 10
+# sign-off's extracted hold slack fell at worst 5.0 ps below the clock tree stage's estimate and 3.5 ps below
+# global route's, on the ends of release 1.0 whose cones did not change (runs/hold_margin.rst)
+export HOLD_SLACK_MARGIN = 6
 
 # the tree takes LVT buffers, because its seven to ten stages of RVT buffers came to 362 ps of insertion at SS
 export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
@@ -65,14 +68,14 @@ export FILL_CELLS = DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 # eco: sign-off's SPEF of each corner, or empty for an extraction of its own
 export ECO_SPEF_SS ?=
 export ECO_SPEF_FF ?=
-export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # the wires of repaired nets, once routed, came out up to 4 ps slower than the estimates that the repair used
 export ECO_SETUP_SLACK_MARGIN = 5
 
 # the layout stages padded every end to HOLD_SLACK_MARGIN, so that an eco margin only pads again the ends that
-# routing left a little under it (45 ends took 1,900 buffers at 10 ps)
-export ECO_HOLD_SLACK_MARGIN = 0
+# routing left a little under it (45 ends took 1,900 buffers at 10 ps); the eco's own extraction read hold up
+# to 2.4 ps better than sign-off's
+export ECO_HOLD_SLACK_MARGIN = 5
 
 # percent of the slew and capacitance limits kept in hand by the eco repair, since the nets that it routes again
 # came out up to 4 % slower than the extraction that it repaired against
@@ -85,7 +88,7 @@ floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPEC
   TAP_CELL_NAME TAPCELL_DISTANCE
 pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 global_place_settings = $(stage_settings) PLACE_DENSITY SCAN_CHAINS SCAN_SYNC_PATTERN
-place_settings = $(stage_settings) SETUP_SLACK_MARGIN
+place_settings = $(stage_settings) SETUP_SLACK_MARGIN PORT_BUFFER_CELL
 cts_settings = $(stage_settings) CTS_GATE_PITCH CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 global_route_settings = $(stage_settings) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
