@@ -37,10 +37,12 @@ proc unbuffered_outputs {} {
   return $ports
 }
 
-# a buffer at each port that switches, in the port's own name
+# a buffer at each port that switches, named after the port without its bus brackets, since a bracket inside
+# an instance name is read as a bus index by the parasitics readers
 proc buffer_ports_named {ports} {
   foreach port $ports {
+    set name [string map {[ _ ] _} $port]
     insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
   }
 }

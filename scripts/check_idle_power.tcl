@@ -2,6 +2,10 @@ set check_name check-idle-power
 source scripts/check_kit.tcl
 
 set idle_limit_pct 15.0
+
+# release 1.1 holds the full-load figure 10% under release 1.0's 19.823 mW
+set load_goal_mw 17.84
+if {[info exists ::env(CHECK_LOAD_GOAL_MW)]} { set load_goal_mw $::env(CHECK_LOAD_GOAL_MW) }
 set annotation_floor_pct 95.0
 
 read_kit_lefs
@@ -67,7 +71,14 @@ puts [format "%s window: standard cells %.3f mW at TT, macros left out, %.1f%% o
 set figure [open $::env(CHECK_FIGURE) w]
 puts $figure [format %.6f $power_mw]
 close $figure
-if {$window ne "idle"} { exit 0 }
+if {$window ne "idle"} {
+  puts [format "full load %.3f mW (goal at most %.2f)" $power_mw $load_goal_mw]
+  if {$power_mw > $load_goal_mw} {
+    puts [format "MISS load_power %.3f mW" $power_mw]
+    exit 1
+  }
+  exit 0
+}
 
 set channel [open [require_file $::env(CHECK_LOAD_FIGURE)]]
 set load_mw [string trim [read $channel]]

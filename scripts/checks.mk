@@ -36,7 +36,7 @@ checks: check-grade check-clock-layers check-clock-tree check-vt check-idle-powe
 
 checks-selftest: check-grade-selftest check-clock-layers-selftest check-clock-tree-selftest check-vt-selftest \
 	check-idle-power-selftest check-outline-selftest check-reset-x-selftest check-scan-selftest check-views-selftest \
-	instance-classes-selftest
+	instance-classes-selftest repair-causes-selftest
 
 # $(call run_check,COMMAND,LOG) keeps the whole log and shows the check's own lines
 run_check = mkdir -p $(dir $(2)); status=0; $(1) > $(2) 2>&1 || status=$$?; \
@@ -176,12 +176,15 @@ check-idle-power: $(FINAL_NETLIST) $(FINAL_DEF) $(filter-out placement,$(POWER_P
 	@$(call run_check,CHECK_WINDOW=idle CHECK_SAIF=$(POWER_DIR)/idle.saif CHECK_FIGURE=$(POWER_DIR)/idle.mw \
 	  CHECK_LOAD_FIGURE=$(POWER_DIR)/load.mw $(power_session),$(POWER_DIR)/idle_power.log)
 
-# the idle window's activity against itself as full load gives 100%
+# the idle window's activity against itself as full load gives 100%, and as full load against a goal of 0.1 mW
+# it misses that goal
 check-idle-power-selftest:
 	@test -f $(POWER_DIR)/idle.saif -a -f $(POWER_DIR)/idle.mw || { echo "check-idle-power has not run"; exit 1; }
 	$(call expect_miss,check-idle-power,env CHECK_WINDOW=idle CHECK_SAIF=$(POWER_DIR)/idle.saif \
 	  CHECK_FIGURE=$(CHECK_DIR)/selftest/idle.mw CHECK_LOAD_FIGURE=$(POWER_DIR)/idle.mw \
 	  $(power_session),^MISS idle_power 100.0%)
+	$(call expect_miss,check-load-power,env CHECK_WINDOW=load CHECK_SAIF=$(POWER_DIR)/idle.saif \
+	  CHECK_FIGURE=$(CHECK_DIR)/selftest/load.mw CHECK_LOAD_GOAL_MW=0.1 $(power_session),^MISS load_power)
 
 # static drop of each rail by layer, for diagnosis: instance power from a power report of the final layout
 # (sign-off's power/instances.tsv), with the specification's macro estimates added, fed at the bump points

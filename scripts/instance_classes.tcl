@@ -71,13 +71,15 @@ proc signal_input {inst} {
   return NULL
 }
 
-# a port buffer carries the port's name and sits on the port's net
+# a port buffer carries the port's name, with its bus brackets as underscores, and sits on the port's net
 proc port_buffer {inst name} {
-  if {![regexp {^(.+)_buffer[0-9]*$} $name -> port]} { return 0 }
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 0 }
+  if {![regexp {^(.+)_buffer[0-9]*$} $name -> base]} { return 0 }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq [$bterm getNet]} { return 1 }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string map {[ _ ] _} [$bterm getName]] eq $base} { return 1 }
+    }
   }
   return 0
 }
@@ -102,7 +104,7 @@ set classes {
      ($kind in {logic buffer inverter} && [regexp {^remap[0-9]+$} $name]))}
   clock_tree "clock tree" {$kind in {buffer inverter} && [regexp {^clk(buf|inv)_} $name] && [clock_driven $inst]}
   hold_buffers "clock tree to eco" {$kind eq "buffer" && [regexp {^hold[0-9]+$} $name]}
-  port_buffers "eco" {$kind eq "buffer" && $source eq "TIMING" && [port_buffer $inst $name]}
+  port_buffers "placement, eco" {$kind eq "buffer" && $source eq "TIMING" && [port_buffer $inst $name]}
   fill_decap "final, eco" {$kind eq "fill" && [string match FILLER_* $name] && $source eq "DIST"}
 }
 
