@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/instances.mk
+include scripts/correlation.mk
 include tests/mutants.mk
 
 .PHONY: all lock-bench model-selftest early mutants coverage signoff ci clean
