@@ -117,7 +117,7 @@ Checks
    * - Check
      - Comparison
    * - ``check-timing-model``
-     - At each corner, a top that holds only the block, read from its Liberty view and abstract, is timed with the functional mode's port constraints and compared with flat timing of ``portia_lsc.v`` and the corner's SPEF. Every port's worst setup and hold slack, each output's worst slack at maximum and minimum delay and each clock's early and late insertion delay must agree within 5 ps. The bound is the setup margin that the ECO stage keeps and half the hold margin of the layout stages, so an error within it stays inside the margins that the block itself closed with. Port delays count from the clock edge at the port in both analyses.
+     - At each corner, a top that holds only the block, read from its Liberty view and abstract, is timed with the functional mode's port constraints and compared with flat timing of ``portia_lsc.v`` and the corner's SPEF. Every port's worst setup and hold slack, each output's worst slack at maximum and minimum delay and each clock's early and late insertion delay must agree within 5 ps. The bound is the setup and hold margin that the ECO stage keeps, so an error within it stays inside the margins that the block itself closed with. In release 1.1 the SS view of ``m_stat_tready`` reads its hold 5.5 ps worse than flat timing, which is on the safe side for the top but outside the bound (section Open items of the release notes). Port delays count from the clock edge at the port in both analyses.
    * - ``check-abstract``
      - The abstract against the routed database. Every signal pin must have the database's shape and layer on the edge that the floorplan gives its group (section Placement and pins), the obstructions must cover the whole block on M1 to M7, and VDD and VSS must have every strap of the database's supply pins on the top layer of the grid.
 
@@ -128,6 +128,6 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. The models cover the functional mode only. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. The models cover the functional mode only. Inside the block the worst hold slack at FF is +2.9 ps (release 1.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.

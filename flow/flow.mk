@@ -230,8 +230,8 @@ $(VIEWS_DIR)/clock_tree_layers.rpt: $(VIEW_WORK)/views.stamp $(view_def)
 	@grep '^verdict' $@ || { echo "$@ has no verdict"; rm -f $@; exit 1; }
 
 # checks of the views
-# a timing model may differ from flat timing by 5 ps on a port's slack or a clock's insertion delay, the setup margin
-# of the ECO stage and half the hold margin of the layout stages, so that its error stays inside the block's margins
+# a timing model may differ from flat timing by 5 ps on a port's slack or a clock's insertion delay, the setup and
+# hold margins of the ECO stage, so that its error stays inside the block's margins
 TIMING_MODEL_BOUND_PS = 5
 VIEW_CHECK_DIR = $(CHECK_DIR)/views
 timing_model_check = CHECK_BOUND_PS=$(TIMING_MODEL_BOUND_PS) $(check_session) scripts/check_timing_model.tcl

@@ -322,3 +322,15 @@ Not checked
 -----------
 
 One layout was measured. Sign-off's own timer was not run, so the sign-off figures are sign-off's extraction timed in the place-and-route tool's timer. On the one end compared with sign-off's report, this timing was 0.5 ps lower than sign-off's. TT and SS hold, and ends whose cone changed between the stages, are outside the correlation.
+
+Margins of release 1.1
+----------------------
+
+From these figures the layout stages' margin was set to 6 ps, one picosecond over the worst difference of the clock tree stage, and the repair now lifts only the ends under it, since padding ends that meet it was what the 1,181 buffers of global route did. The ECO stage repairs hold to 5 ps on its own extraction, 1.4 ps more than the worst by which its extraction read above sign-off's (``flow/settings.mk``). The measurement was repeated on the layout that these settings produced (run final-2, commit f737565) with ``make hold-correlation`` and sign-off's FF parasitics of run signoff-5::
+
+    grt_signoff held same all under20 count 11912 mean -0.33 sd 0.70 p0.1 -4.53 p1 -2.62 p5 -1.48 p50 -0.28 p95 0.67 worst -5.87
+    cts_signoff held same all under20 count 6563 mean -0.36 sd 0.94 p0.1 -5.62 p1 -2.98 p5 -1.54 p50 -0.34 p95 0.52 worst -8.16
+    extracted_signoff held same all under20 count 12023 mean -0.44 sd 0.35 p0.1 -2.65 p1 -1.64 p5 -1.05 p50 -0.39 p95 -0.05 worst -3.56
+    hold_buffers cts 2073 grt 2134 added_grt 61 final 2165 added_eco 31 cts_buffers_gone 0
+
+On this layout the differences are wider than on release 1.0. The clock tree stage's worst (-8.16 ps, at a scan input of the FIFO's word registers) exceeds the 6 ps margin, but global route repairs again, and its worst (-5.87 ps, ``u_search.read_data[116]``) stays inside it. The ECO's extraction read at most 3.56 ps above sign-off, inside its 5 ps. Sign-off's worst hold slack at FF is +2.9 ps (``u_stat_out.g_word[6].fifo_data[41]``), against +8.2 ps in release 1.0, and 2,165 hold buffers stand in the layout against 3,700. The margins hold with about 0.1 ps to spare at global route, so a change that widens the differences again needs this measurement repeated.

@@ -258,3 +258,14 @@ Not checked
 -----------
 
 The removal joins the nets of each repair inverter, so the loads behind an odd number of them change polarity. This leaves the load, slew and capacitance of each net as they were, but the setup slacks without the repair take the other edge on those loads. The trees that pass through a synthesized buffer or inverter keep it, and its net counts with the tree. The placement estimate is not the router's wiring, and the reasons were not repeated on the routed layout. The setup slack of a tree is the worst through its root pin and says nothing of the paths through each buffer. Removing setup repair or hold buffers was not tried, so those classes carry no reason column.
+
+Release 1.1
+-----------
+
+On the layout of release 1.1 (run final-2, commit f737565, with sign-off's parasitics of run signoff-5) global placement adds no instance, and the placement stage's slew and capacitance repair (``load_slew``, 9,310 instances) takes over the nets that the placer's repair used to buffer. ``make repair-causes`` reports::
+
+    placement_repair: no instance in build/flow/3_gpl.def, and the instance classes count none
+    setup_repair of 7_eco.def: 811 instances in 574 trees, 811 of them in 7_eco.def as the instance classes count
+    repair-causes: hold, 2165 instances of hold_buffers in 1509 trees
+
+Of the hold buffers, 1,417 serve registers of the configuration unit, whose shadow and active copies are joined register to register under different clock gates, and 156 the statistics macros' ``wd_in`` pins. The configuration unit's short paths were not changed.

@@ -160,3 +160,147 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 11,016
      - release.rst
+   * - pa-1
+     - global route
+     - +9.9
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,715
+     - power_area.rst
+   * - pa-2
+     - placement
+     - +27.4
+     - 0
+     - -6.0 (ideal clocks)
+     - -
+     - -
+     - 10,521
+     - power_area.rst
+   * - pa-3
+     - placement
+     - +31.5
+     - 0
+     - -6.4 (ideal clocks)
+     - -
+     - -
+     - 10,545
+     - power_area.rst
+   * - pa-4
+     - global route
+     - +21.4
+     - 0
+     - +10.0
+     - -
+     - -
+     - 11,015
+     - power_area.rst
+   * - pa-5
+     - global route
+     - +6.1
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,722
+     - power_area.rst
+   * - pa-6
+     - global route
+     - +16.7
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,652
+     - power_area.rst
+   * - pa-7
+     - global route
+     - +21.0
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,547
+     - power_area.rst
+   * - pa-8
+     - global route
+     - +11.9
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,496
+     - power_area.rst
+   * - pa-9
+     - global route
+     - +11.7
+     - 0
+     - +10.0
+     - -
+     - -
+     - 10,528
+     - power_area.rst
+   * - pa-10
+     - global route
+     - +12.5
+     - 0
+     - +6.1
+     - -
+     - -
+     - 10,377
+     - power_area.rst
+   * - pa-11
+     - ECO (7_eco)
+     - -120.6 (noc_rst_n bound)
+     - -120.6
+     - +8.3
+     - 0
+     - 0
+     - 10,508
+     - power_area.rst
+   * - pa-12
+     - ECO (7_eco)
+     - -105.9 (noc_rst_n bound)
+     - -105.9
+     - +8.9
+     - 0
+     - 0
+     - 10,595
+     - power_area.rst
+   * - pa-13
+     - ECO (7_eco)
+     - +16.1 (all groups)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,283
+     - power_area.rst
+   * - signoff-4
+     - whole sign-off of pa-13, func and shift
+     - +21.2 (func SS)
+     - 0
+     - -6.5 (FF)
+     - 0
+     - 0
+     - 10,283
+     - power_area.rst
+   * - final-2
+     - ECO (7_eco)
+     - +4.2 (all groups)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,001
+     - power_area.rst
+   * - signoff-5
+     - whole sign-off of final-2, func and shift
+     - +10.0 (func SS)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 10,001
+     - power_area.rst

@@ -7,16 +7,17 @@ portia_lsc,bench_load_end_ns,28576.7
 portia_lsc,bench_load_start_ns,6227.1
 portia_lsc,bench_pixels_per_cycle,2
 portia_lsc,bench_records_dropped,0
-portia_lsc,cell_area_um2,11016.4
+portia_lsc,cell_area_um2,10001.1
+portia_lsc,cell_power_mw,15.7632
 portia_lsc,core_area_um2,41040.8
 portia_lsc,die_area_um2,45633.5
 portia_lsc,excepted_endpoints,538
-portia_lsc,exceptions,12
-portia_lsc,hold_slack_ns,0.008241
+portia_lsc,exceptions,13
+portia_lsc,hold_slack_ns,0.00288
 portia_lsc,max_delays_ns,0.9
 portia_lsc,period_ns,0.909
-portia_lsc,power_mw,81.1162
-portia_lsc,setup_slack_ns,0.011509
-portia_lsc,synth_cells,49917
-portia_lsc,timed_endpoints,56286
-portia_lsc,wire_length_um,469356
+portia_lsc,power_mw,76.9794
+portia_lsc,setup_slack_ns,0.010003
+portia_lsc,synth_cells,45744
+portia_lsc,timed_endpoints,56346
+portia_lsc,wire_length_um,455977

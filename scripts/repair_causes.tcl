@@ -131,7 +131,6 @@ foreach inst [$block getInsts] {
   }
   dict set members $name $inst
 }
-if {[dict size $members] == 0} { check_fail "no instance of $class in $layout" }
 
 # counts of the instance classes on the final layout
 set expected ""
@@ -141,6 +140,16 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$expected eq ""} { check_fail "$::env(CHECK_CLASSES) has no $class line" }
+
+# an empty class is reported only where the instance classes count none too
+if {[dict size $members] == 0} {
+  if {$expected != 0} { check_fail "no instance of $class in $layout, the instance classes count $expected" }
+  set report [open $::env(CHECK_REPORT) w]
+  puts $report "$class: no instance in $layout, and the instance classes count none"
+  close $report
+  puts "$class: no instance in $layout, and the instance classes count none"
+  exit 0
+}
 if {$part eq "placement"} {
   set kept 0
   set final [component_names $::env(CHECK_DEF)]
