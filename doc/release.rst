@@ -1,10 +1,96 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Portia-LSC is the block at commit b180d97. It is built from a clean checkout by ``make signoff``, which synthesizes the RTL, runs the layout stages to the ECO stage, writes the hand-off views, runs the whole sign-off and then the project's own checks. ``signoff run signoff/portia_lsc.toml --release`` then applies the release bars.
+Release 1.1
+-----------
+
+Release 1.1 of Portia-LSC is the block at commit d9198af. It has the function, interface, outline, views and targets of release 1.0, with the standard-cell power and area cut by the changes below, and is built and released the same way: ``make signoff`` from a clean checkout, then ``signoff run signoff/portia_lsc.toml --release``.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each word of the statistics FIFO has its own clock gate in the RTL (specification, section Clocks, resets, gating and scan; review rows DR-19 to DR-22).
+- Global placement keeps none of its own repair, the placement stage buffers every switching port, and setup repair gives slack beyond its target back for area.
+- The layout stages repair hold to 6 ps and the ECO stage to 5 ps on its own extraction, both from a measured correlation with sign-off, and no end that meets the margin is padded.
+- Shift mode holds ``pix_rst_n`` and ``noc_rst_n`` inactive.
+- The sign-off configuration holds the release 1.1 goals: standard-cell power at most 17.91 mW and cell area at most 10,465 um2.
 
 Verdicts
---------
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` at d9198af (run release-2)
+     - SIGNOFF PASS, 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` then failed on one item of check-timing-model (below), so the exit status is 2
+   * - ``signoff run signoff/portia_lsc.toml --release`` (run release-2)
+     - SIGNOFF PASS, 29 checks passed, the same five not applicable; exit status 0
+   * - ``make checks`` (run release-2, within ``make signoff``)
+     - grade, clock layers, clock tree, Vt share, idle and full-load power, outline, four-state reset, scan shift and abstract pass; the timing models pass at TT and FF and miss at SS on the hold of ``m_stat_tready`` (5.50 ps against a 5 ps bound)
+
+The figures of the release run equal those of signoff-5 and of the README, on the same layout (run final-2).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - standard-cell power at full load, TT (sign-off)
+     - 19.90 mW
+     - 15.76 mW
+   * - whole block with the macro estimates
+     - 81.12 mW
+     - 76.98 mW
+   * - standard-cell area
+     - 11,016 um2
+     - 10,001 um2
+   * - instances, synthesized and routed without fill
+     - 49,937 and 81,926
+     - 45,764 and 62,336
+   * - setup WNS at SS, hold WNS at FF
+     - +11.5 ps, +8.2 ps
+     - +10.0 ps, +2.9 ps
+   * - static drop VDD, VSS
+     - 1.06%, 1.09%
+     - 1.05%, 1.08%
+   * - clock insertion, skew, slew at SS
+     - 316.6, 31.5, 42.1 ps
+     - 317.5, 44.6, 43.5 ps
+   * - idle share of full load
+     - 4.9%
+     - 5.2%
+
+The run record is ``runs/release.rst``, and ``runs/power_area.rst`` gives the causes and the trials.
+
+Open items
+~~~~~~~~~~
+
+No item is on the pending list of sign-off. These stand open or are stated for the integration:
+
+- ``make check-timing-model`` fails at SS on one port: the Liberty view reads the hold of ``m_stat_tready`` 5.50 ps worse than flat timing, against a 5 ps bound (3.85 ps at TT and 3.35 ps at FF). The model writer's arc at that port is 5.7 ps above the path that it stands for at every input transition, so the view is pessimistic and a top that uses it keeps more hold than it needs there.
+- The worst hold slack inside the block is +2.9 ps at FF (+8.2 ps in release 1.0). A top that times the block flat can read internal hold a few picoseconds worse than the block alone.
+- The estimates and kit limits of release 1.0 stand: black-box macros in DRC and LVS, typical-only macro views, one RC set, functional-mode timing models.
+
+Views
+~~~~~
+
+The views are those of release 1.0 below, written by ``make views`` from the routed database of release 1.1.
+
+Release 1.0
+-----------
+
+Release 1.0 of Portia-LSC is the block at commit b180d97. It is built from a clean checkout by ``make signoff``, which synthesizes the RTL, runs the layout stages to the ECO stage, writes the hand-off views, runs the whole sign-off and then the project's own checks. ``signoff run signoff/portia_lsc.toml --release`` then applies the release bars. Release 1.0 stays at that commit, and its locked testbench, model and limits are those of release 1.1.
+
+Verdicts
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +108,7 @@ Verdicts
 The run record is ``runs/release.rst``. The figures of the release run equal those of the README, which come from the run signoff-3 on a layout built from the same scripts and RTL.
 
 Open items
-----------
+~~~~~~~~~~
 
 No item is on the pending list. The following are estimates or limits of the kit, stated here so that the integration can weigh them:
 
@@ -33,7 +119,7 @@ No item is on the pending list. The following are estimates or limits of the kit
 - Global placement's own repair leaves 17,032 buffers in the layout, a class that was not examined further.
 
 Views
------
+~~~~~
 
 ``make views`` writes the hand-off to ``build/views`` from the routed database of the ECO stage, and ``make check-views`` checks the timing models against flat timing and the abstract against the database. The section Hand-off views of the integration notes says how each view is built and what a user must know.
 

@@ -269,4 +269,4 @@ The whole sign-off of this layout is recorded in ``signoff_closure.rst``, with s
 Not checked
 -----------
 
-In the comparison above the new chains were not taken beyond global route; the final layout carries them to sign-off. Each order was built once, and the repair steps are sensitive to small changes of placement, so the setup figures after global route carry that spread. The hold skew figures at the clock tree stage in the working folder came from OpenROAD's placement estimate, which differs from the router's own, and are not quoted here. The repair of global route added 1,611 hold buffers in the last run to lift 177 endpoints whose worst slack was already +7.3 ps to the 10 ps margin, and global placement's own repair left 15,898 buffers and inverters in the layout (17,032 in the final layout). Neither was examined further.
+In the comparison above the new chains were not taken beyond global route; the final layout carries them to sign-off. Each order was built once, and the repair steps are sensitive to small changes of placement, so the setup figures after global route carry that spread. The hold skew figures at the clock tree stage in the working folder came from OpenROAD's placement estimate, which differs from the router's own, and are not quoted here. The repair of global route added 1,611 hold buffers in the last run to lift 177 endpoints whose worst slack was already +7.3 ps to the 10 ps margin, and global placement's own repair left 15,898 buffers and inverters in the layout (17,032 in the final layout). Neither was examined further here. Both were examined for release 1.1 (records Repair instances by cause, Hold margin of the layout stages, and Standard-cell power and area for release 1.1).

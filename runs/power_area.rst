@@ -270,7 +270,7 @@ Release 1.0 is run release-1 (commit b180d97). Release 1.1 is run final-2 with t
      - check-clock-tree
    * - SLVT share
      - 9.14%
-     - 10.24%
+     - 10.23%
      - check-vt
    * - wire length
      - 469,356 um

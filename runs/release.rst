@@ -1,5 +1,119 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1 (run release-2)
+---------------------------
+
+The release run release-2 started from a clean clone of commit d9198af, with an empty build folder, and ran ``make signoff`` at eight threads (55 minutes), then ``signoff run signoff/portia_lsc.toml --release`` in a folder of its own (19 minutes). The layout it built is the layout of run final-2: its ``7_eco.def`` is the same file, byte for byte.
+
+The whole sign-off of ``make signoff``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  crossings    5 of 5 items passed, 228 s
+    PASS  parasitics   3 of 3 items passed, 282 s
+    PASS  electrical   13 of 13 items passed, 283 s
+    PASS  slack        36 of 36 items passed, 290 s
+    PASS  corners      11 of 11 items passed, 291 s
+    PASS  bench        15 of 15 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 298 s
+    PASS  lvs          7 of 7 items passed, 342 s
+    PASS  exceptions   3 of 3 items passed, 596 s
+    PASS  constrained  19 of 19 items passed, 596 s
+    PASS  clocks       16 of 16 items passed, 597 s
+    PASS  sdc          23 of 23 items passed, 597 s
+    PASS  macros       11 of 11 items passed, 753 s
+    PASS  routing      6 of 6 items passed, 844 s
+    PASS  rtl          7 of 7 items passed, 928 s
+    PASS  power        4 of 4 items passed, 1013 s
+    PASS  gatesim      22 of 22 items passed, 1142 s
+    PASS  ir           2 of 2 items passed, 1196 s
+    PASS  drc          3 of 3 items passed, 1447 s
+    PASS  mutants      2 of 2 items passed, 1453 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff-5 and of ``runs/signoff.csv`` (the record check compares 24 of them)::
+
+    synth_cells=45744 die_area_um2=45634 core_area_um2=41041 cell_area_um2=10001 wire_length_um=4.5598e+05
+    power_mw=76.979 period_ns=0.909 setup_slack_ns=0.010003 hold_slack_ns=0.00288 timed_endpoints=56346
+    cell_power_mw=15.763
+
+``make checks`` followed on the same layout. Every check passed except check-timing-model at SS, so ``make signoff`` ended with status 2::
+
+    check-grade: every derate and limit is at least the requirement's
+    check-clock-layers: every trunk wire is on M6 and M7 apart from pin access
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    check-clock-tree: func at TT within 350 ps insertion, 80 ps skew and 50 ps slew
+    check-clock-tree: func at FF within 350 ps insertion, 80 ps skew and 50 ps slew
+    check-clock-tree: shift at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    check-clock-tree: shift at TT within 350 ps insertion, 80 ps skew and 50 ps slew
+    check-clock-tree: shift at FF within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 10.23 (limit 28)
+    full load 15.719 mW, idle 0.810 mW, idle_power_pct 5.2 (limit 15)
+    check-outline: 261.630 x 174.420 um, ratio 1.5000, 51.36% at the floorplan and 55.46% final
+    RESET X PASS
+    SCAN SHIFT PASS
+    MISS timing_model SS hold m_stat_tready noc_clk: -5.50 ps
+    check-timing-model: portia_lsc_tt.lib within 5 ps of flat timing at TT
+    check-timing-model: portia_lsc_ff.lib within 5 ps of flat timing at FF
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+
+The miss is the hold of ``m_stat_tready`` in the SS Liberty view, 5.50 ps worse than flat timing against a 5 ps bound. The model writer's arc at that port stands 5.7 ps above the path that it models at every input transition (``tools/README.rst``), so the view is pessimistic. It is listed in the README and the release notes, and the check was left as it is.
+
+``signoff run signoff/portia_lsc.toml --release`` on the same build, in ``build/signoff/release``, applied the release bars and passed with the same figures and exit status 0::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  bench        15 of 15 items passed, 88 s
+    PASS  macros       11 of 11 items passed, 107 s
+    PASS  crossings    5 of 5 items passed, 133 s
+    PASS  coverage     3 of 3 items passed, 154 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  electrical   13 of 13 items passed, 205 s
+    PASS  parasitics   3 of 3 items passed, 206 s
+    PASS  slack        36 of 36 items passed, 217 s
+    PASS  corners      11 of 11 items passed, 219 s
+    PASS  lvs          7 of 7 items passed, 347 s
+    PASS  clocks       16 of 16 items passed, 471 s
+    PASS  exceptions   3 of 3 items passed, 471 s
+    PASS  constrained  19 of 19 items passed, 471 s
+    PASS  sdc          23 of 23 items passed, 472 s
+    PASS  mutants      2 of 2 items passed, 510 s
+    PASS  routing      6 of 6 items passed, 585 s
+    PASS  gatesim      22 of 22 items passed, 607 s
+    PASS  power        4 of 4 items passed, 645 s
+    PASS  drc          3 of 3 items passed, 779 s
+    PASS  ir           2 of 2 items passed, 792 s
+    PASS  rtl          7 of 7 items passed, 839 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was pending. The views are those of the table of release 1.0 below, written from the layout of release 1.1 (``portia_lsc.odb`` 135,356,893 bytes, ``portia_lsc.gds`` 78,998,488 bytes, ``portia_lsc.lef`` 32,278 bytes).
+
+Release 1.0 (run release-1)
+---------------------------
 
 The release run release-1 started from a clean clone of commit b180d97, with an empty build folder, and ran ``make signoff`` at eight threads: synthesis, the layout stages to the ECO stage, the hand-off views, the whole sign-off, and then ``make checks``. ``signoff run signoff/portia_lsc.toml --release`` followed in a folder of its own.
 

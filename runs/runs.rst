@@ -304,3 +304,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,001
      - power_area.rst
+   * - release-2
+     - whole sign-off from a clean clone of d9198af
+     - +10.0 (func SS)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 10,001
+     - release.rst
