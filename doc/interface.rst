@@ -186,6 +186,10 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
      - GRID
      - 0x00005A78
      - [7:0] block width in pixels, [15:8] block height in lines, [16] Bayer column phase, [17] Bayer row phase
+   * - 0x04
+     - CONTROL
+     - 0x00000000
+     - [0] BYPASS: in-frame pixels of the camera leave with unit gain, and the search scores with unit gain as the reference; [31:1] ignored (added in release 1.2)
    * - 0x10 + 4i
      - CAND_SHIFT_U[i]
      - 0x00000000
@@ -199,7 +203,7 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
      - 0x02D80222
      - search candidate i, steps, format and limit of MESH_SCALE
 
-Candidate registers exist for i from 0 to SEARCH_LANES - 1. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
+Candidate registers exist for i from 0 to SEARCH_LANES - 1. CONTROL is taken at the start of frame like every other register, so BYPASS applies to whole frames. The pixels of a frame whose start of frame was accepted with BYPASS set in the shadow copy leave uncorrected, and beats of the previous frame keep their own correction. Note that address 0x04 had no register before release 1.2, so a packet that wrote a whole register image from 0x00 could carry any word there. From release 1.2 such a packet must carry the intended CONTROL word at 0x04. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
 
 The reset values give a 33 x 25 mesh over a 3840 x 2160 image (a step of 546/65536 per pixel and 728/65536 per line) and a grid of 120 x 90 blocks.
 
@@ -228,13 +232,13 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
      - Content
    * - [25:0]
      - sum_r
-     - sum of corrected R pixels of the block
+     - sum of the block's R pixels as they leave on ``m_pix`` (corrected, or unchanged in a bypassed frame)
    * - [52:26]
      - sum_g
-     - sum of corrected Gr and Gb pixels
+     - sum of the Gr and Gb pixels as they leave
    * - [78:53]
      - sum_b
-     - sum of corrected B pixels
+     - sum of the B pixels as they leave
    * - [106:79]
      - sum_rg
      - sum of r/g over the R lines' pixel pairs
@@ -282,7 +286,10 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
    * - [9:5]
      - rows
      - number of block rows scored (0 to 24)
-   * - [15:10]
+   * - [10]
+     - bypass
+     - BYPASS of the frame, also in a frame with no scored row (added in release 1.2)
+   * - [15:11]
      - 0
      -
    * - [55:16]

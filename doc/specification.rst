@@ -60,6 +60,15 @@ and the corrected pixel is::
 
 A pixel of a camera that is not in frame is passed unchanged (unit gain).
 
+Correction bypass
+~~~~~~~~~~~~~~~~~
+
+Added in release 1.2. While the active BYPASS bit of a camera's CONTROL register is set, every in-frame pixel of that camera is also passed with unit gain, so out = pixel after the same 12 cycles. Since (pixel * 4096 + 2048) >> 12 equals the pixel for every 14-bit value, the multiply, rounding and clipping stages are used unchanged.
+
+BYPASS belongs to the frame. The active copy of CONTROL is loaded with the other registers when the camera's start of frame is accepted, and each line takes the camera's bit at its first beat (from the shadow copy on the start-of-frame beat, as every other setting). The bit then travels with the line's beats down the pipeline to the gain of stage 8. Beats of the previous frame that are still in the pipeline keep their own gain, and a CONTROL write between or inside lines waits in the shadow copy for the next start of frame. ``pix_rst_n`` clears both copies.
+
+The statistics unit takes the pixels of a bypassed frame as it takes any in-frame line, so its block records hold uncorrected sums. The search takes BYPASS with the frame's other settings into its copy of the camera's settings, scores the frame's rows with unit gain as the reference (below) and puts the bit into bit [10] of the frame's best-candidate record. BYPASS changes nothing else: the mesh, mesh writes, mesh_written, row_skipped, the frame numbers, the ports, latency and throughput are as without it.
+
 Statistics
 ~~~~~~~~~~
 
@@ -81,7 +90,7 @@ The largest block is 128 x 128 pixels. It holds 4096 R pixels, 8192 green pixels
 Search
 ~~~~~~
 
-The search scores each candidate (CAND_SHIFT_U, CAND_SHIFT_V and CAND_SCALE of lane i) by the smoothness of the hue across the block grid after correction with the candidate's mesh position. The reference is the camera's own mesh settings for the frame. Each is evaluated at the centre of block (k, j)::
+The search scores each candidate (CAND_SHIFT_U, CAND_SHIFT_V and CAND_SCALE of lane i) by the smoothness of the hue across the block grid after correction with the candidate's mesh position. The reference is the camera's own mesh settings for the frame, or unit gain for a frame with BYPASS set (added in release 1.2). Each is evaluated at the centre of block (k, j)::
 
     x = k * bw + bw / 2          y = j * bh + bh / 2
 
@@ -100,6 +109,8 @@ For the block's record sums (sum_r, sum_g, sum_b) and the gains of candidate i a
     aG = L(sum_g) + L(gG_i) - L(gG_ref)
     aB = L(sum_b) + L(gB_i) - L(gB_ref)
     hue_r(k) = aR - aG          hue_b(k) = aB - aG
+
+In a frame with BYPASS set, gR_ref = gG_ref = gB_ref = 4096, so L(g_ref) = 3072 for all three channels (added in release 1.2). The candidates' own gains are interpolated from the mesh as in any frame, so the scores rank the candidates as corrections of the uncorrected image.
 
 For k from 1 to 31 the score of candidate i grows by::
 
@@ -186,7 +197,7 @@ Pipeline and latency
    * - 5, 6
      - channel selection and horizontal interpolation of both node rows (partial products in stage 5, their sum in stage 6)
    * - 7, 8
-     - row clamp (lane 1), vertical interpolation, unit gain for a camera out of frame
+     - row clamp (lane 1), vertical interpolation, unit gain for a camera out of frame or a bypassed frame
    * - 9 to 11
      - pixel multiply (14 x 16 bits) as two half products, their sum with rounding, clipping
    * - 12
@@ -228,7 +239,7 @@ The input unit hands each decoded beat down the correction pipeline with a side 
    * - ``stat_frame_end``
      - last beat of a frame; also set with ``stat_frame_start`` when a start of frame ends an open frame, in which case the end is handled first
 
-The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size and the candidate registers in the same widths. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
+The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size, the candidate registers in the same widths and, from release 1.2, the active BYPASS bit. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
 
 The search issues mesh reads with the camera, node row r and node column c of the wanted node set. The store grants a read in a cycle with no correction read and no configuration write, and returns the four class words two cycles later in search order.
 
