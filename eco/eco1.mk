@@ -15,12 +15,12 @@ ECO1_START = $(FLOW_DIR)/7_eco
 eco1-source: $(ECO1_SRC)/stamp
 
 $(ECO1_SRC)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) model/*.sv tb/*.sv design.json $(ECO1_PATCHES),)
+	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) model/*.sv tb/*.sv $(shell find tests -type f) design.json $(ECO1_PATCHES),)
 
 $(ECO1_SRC)/stamp: $(ECO1_SRC)/inputs.sha256
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/design.json
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO1_SRC)/design.json
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb design.json $(ECO1_SRC)/
+	cp -r rtl model tb tests design.json $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	sed -e 's,^rtl/,$(ECO1_SRC)/rtl/,' $(ECO1_SRC)/rtl/files.f > $(ECO1_SRC)/files.f
 	sed -i -e 's,"rtl/,"$(ECO1_SRC)/rtl/,g' -e 's,"model/,"$(ECO1_SRC)/model/,g' -e 's,"tb/,"$(ECO1_SRC)/tb/,g' \
