@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Portia-LSC is delivered as one hardened block, ``portia_lsc``, with its routed database, GDS, netlist, LEF abstract, Liberty timing views for the slow, typical and fast corners, SPEF and the constraints of both modes. This document gives what the SoC top needs to place, connect, supply and time the block.
+Portia-LSC is delivered as one hardened block, ``portia_lsc``, with its routed database, GDS, netlist, LEF abstract, Liberty timing views of both modes for the slow, typical and fast corners, SPEF and the constraints of both modes. This document gives what the SoC top needs to place, connect, supply and time the block.
 
 Placement and pins
 ------------------
@@ -87,9 +87,12 @@ Hand-off views
    * - constraints
      - ``portia_lsc.func.sdc``, ``portia_lsc.shift.sdc``, ``constraints/grade.tcl``, ``grade/grade.tcl``
      - each mode as the block is timed on the routed database, with the grade derivation script and the grade file that it wrote
-   * - timing models
+   * - timing models, functional mode
      - ``portia_lsc_ss.lib``, ``portia_lsc_tt.lib``, ``portia_lsc_ff.lib``
      - the ports' setup, hold and clock-to-output arcs and each clock's insertion delay in the functional mode, one corner a session
+   * - timing models, shift mode
+     - ``portia_lsc_shift_ss.lib``, ``portia_lsc_shift_tt.lib``, ``portia_lsc_shift_ff.lib``
+     - the same arcs in scan shift, from the shift constraints and the corner's SPEF, one corner a session
    * - abstract
      - ``portia_lsc.lef``
      - signal pins on M4 (west and east) and M5 (north and south), obstructions over the whole block on M1 to M9, and VDD and VSS on the M9 straps
@@ -103,7 +106,7 @@ Hand-off views
      - ``clock_tree_layers.rpt``
      - every clock-tree net from each clock port to the leaves with its wire length on each layer, trunk nets and pin access marked, and the verdict on the rule that no trunk wire lies outside M6 and M7 beyond pin access
 
-Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models are written from the functional constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
+Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
 
 Checks
 ~~~~~~
@@ -117,7 +120,7 @@ Checks
    * - Check
      - Comparison
    * - ``check-timing-model``
-     - At each corner, a top that holds only the block, read from its Liberty view and abstract, is timed with the functional mode's port constraints and compared with flat timing of ``portia_lsc.v`` and the corner's SPEF. Every port's worst setup and hold slack, each output's worst slack at maximum and minimum delay and each clock's early and late insertion delay must agree within 5 ps. The bound is the setup and hold margin that the ECO stage keeps, so an error within it stays inside the margins that the block itself closed with. In release 1.1 the SS view of ``m_stat_tready`` reads its hold 5.5 ps worse than flat timing, which is on the safe side for the top but outside the bound (section Open items of the release notes). Port delays count from the clock edge at the port in both analyses.
+     - In each mode and at each corner, a top that holds only the block, read from that mode's Liberty view and the abstract, is timed with the mode's port constraints and compared with flat timing of ``portia_lsc.v`` and the corner's SPEF. Every port's worst setup and hold slack, each output's worst slack at maximum and minimum delay and each clock's early and late insertion delay must agree within 5 ps. The bound is the setup and hold margin that the ECO stage keeps, so an error within it stays inside the margins that the block itself closed with. Port delays count from the clock edge at the port in both analyses. In shift mode the case on ``scan_en`` holds every clock gate's test enable at 1, and the check's timer then passes no clock edge through the gate, so the flat timing of that mode lifts the case and cuts the paths from ``scan_en``, as the clock-tree check does. The model's top keeps the case.
    * - ``check-abstract``
      - The abstract against the routed database. Every signal pin must have the database's shape and layer on the edge that the floorplan gives its group (section Placement and pins), the obstructions must cover the whole block on M1 to M7, and VDD and VSS must have every strap of the database's supply pins on the top layer of the grid.
 
@@ -128,6 +131,6 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. The models cover the functional mode only. Inside the block the worst hold slack at FF is +2.9 ps (release 1.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +2.9 ps (release 1.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.

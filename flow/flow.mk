@@ -131,20 +131,22 @@ VIEW_WORK ?= $(FLOW_DIR)/view_work
 VIEW_SOURCE ?= 7_eco
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
+VIEW_UNCASED_PORTS = scan_en
 views_inputs = $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_TCL) flow/libraries.tcl flow/constraints.tcl flow/views.tcl flow/gds.py \
   scripts/derate_timing_model.tcl scripts/limits_report.tcl scripts/clock_layers_report.tcl \
   scripts/check_clock_layers.tcl scripts/clock_tree.tcl scripts/check_kit.tcl
-views_settings = PLATFORM_DIR VT_FLAVOURS KIT_MACROS VIEW_SOURCE
+views_settings = PLATFORM_DIR VT_FLAVOURS KIT_MACROS VIEW_SOURCE VIEW_UNCASED_PORTS
 
 # every view comes from the database alone, and open tools read it as the DEF that the abstract's session writes
 view_db = $(FLOW_DIR)/$(VIEW_SOURCE).odb
 view_def = $(VIEW_WORK)/$(TOP).def
 view_names = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).lef $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
   constraints/grade.tcl grade/grade.tcl $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-  derates_limits.rpt clock_tree_layers.rpt
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_shift_$(corner).lib) derates_limits.rpt clock_tree_layers.rpt
 view_files = $(addprefix $(VIEWS_DIR)/,$(view_names))
 view_sdcs = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 view_libs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+view_shift_libs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
 view_spefs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 # the kit's libraries of a corner, as flow/libraries.tcl reads them
@@ -202,9 +204,21 @@ $(VIEWS_DIR)/grade/grade.tcl: $(GRADE_TCL)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# the timing model's constraints leave out the input drivers, which it would count into every arc
+# the timing model's constraints leave out the input drivers, which it would count into every arc, and the case
+# analysis on VIEW_UNCASED_PORTS. The writer reads such a case into its delays where the timer does not, and with
+# scan_en at 0 it put the hold arc of m_stat_tready 5.7 ps above its path. The models then carry arcs on those
+# ports, which the top holds by its own case.
+uncased_lines = $(foreach port,$(VIEW_UNCASED_PORTS),-e '^ *set_case_analysis .*\[get_ports $(port)\]')
+define timing_model_sdc
+	@for port in $(VIEW_UNCASED_PORTS); do grep -q "^ *set_case_analysis .*\[get_ports $$port\]" $(1) || \
+	  { echo "$(1) holds no case analysis on $$port"; exit 1; }; done
+	grep -v -e '^ *set_driving_cell' $(uncased_lines) $(1) > $@
+endef
+
 $(VIEW_WORK)/timing_model.sdc: $(VIEW_WORK)/views.stamp
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $@
+	$(call timing_model_sdc,$(FUNC_SDC))
+$(VIEW_WORK)/timing_model_shift.sdc: $(VIEW_WORK)/views.stamp
+	$(call timing_model_sdc,$(SHIFT_SDC))
 
 # write_timing_model leaves the derates off the delay arcs (clock to output, input to output and the clock
 # insertion), while its setup and hold arcs carry them, so the delay arcs are scaled by the grade's cell derates
@@ -214,6 +228,13 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_WORK)/views.stamp $
 	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEW_LIB=$(VIEW_WORK)/$(TOP)_$*.lib)
 	@tclsh scripts/derate_timing_model.tcl $(VIEW_WORK)/$(TOP)_$*.lib $(GRADE_TCL) $(VIEWS_DIR)/$(TOP)_$*.lib \
 	  || { rm -f $(VIEWS_DIR)/$(TOP)_$*.lib; exit 1; }
+
+# the shift models, derated the same way, time the corner's own parasitics under the shift constraints
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_WORK)/views.stamp $(view_db) $(VIEW_WORK)/timing_model_shift.sdc \
+  $(VIEWS_DIR)/$(TOP)_%.spef
+	$(call run_view,timing_shift_$*,VIEW=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/timing_model_shift.sdc \
+	  VIEW_PARASITICS=$(VIEWS_DIR)/$(TOP)_$*.spef VIEW_LIB=$(VIEW_WORK)/$(TOP)_shift_$*.lib)
+	@tclsh scripts/derate_timing_model.tcl $(VIEW_WORK)/$(TOP)_shift_$*.lib $(GRADE_TCL) $@ || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/derates_limits.rpt: $(VIEW_WORK)/views.stamp $(view_sdcs) $(GRADE_TCL)
 	@tclsh scripts/limits_report.tcl -out $@ -grade $(GRADE_TCL) -modes "$(view_sdcs)" -platform $(KIT_CONFIG) \
@@ -243,18 +264,24 @@ check-views: check-timing-model check-abstract
 
 check-views-selftest: check-timing-model-selftest check-abstract-selftest
 
-# every corner against flat timing of the netlist and SPEF on the same port constraints
-check-timing-model: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(view_libs) $(view_spefs) $(GRADE_TCL)
+# every model of each mode and corner against flat timing of the netlist and SPEF on the same port constraints
+check-timing-model: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(view_libs) $(view_shift_libs) $(view_spefs) \
+  $(GRADE_TCL)
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  base=$(VIEW_CHECK_DIR)/timing_model_$$corner; \
-	  settings="CHECK_CORNER=$$(echo $$corner | tr a-z A-Z) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  case $$mode in \
+	    func) sdc=$(FUNC_SDC); name=$$corner;; \
+	    shift) sdc=$(SHIFT_SDC); name=shift_$$corner;; \
+	    *) echo "check-timing-model: no constraints for the mode $$mode"; exit 1;; \
+	  esac; \
+	  base=$(VIEW_CHECK_DIR)/timing_model_$$name; \
+	  settings="CHECK_MODE=$$mode CHECK_CORNER=$$(echo $$corner | tr a-z A-Z) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	    CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef CHECK_TABLE=$$base.flat CHECK_PORT_SDC=$$base.ports.sdc"; \
-	  if ! env $$settings CHECK_STEP=flat CHECK_SDC=$(FUNC_SDC) $(timing_model_check) > $$base.flat.log 2>&1; then \
+	  if ! env $$settings CHECK_STEP=flat CHECK_SDC=$$sdc $(timing_model_check) > $$base.flat.log 2>&1; then \
 	    tail -n 20 $$base.flat.log; status=1; continue; fi; \
-	  env $$settings CHECK_STEP=model CHECK_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib CHECK_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	  env $$settings CHECK_STEP=model CHECK_LIB=$(VIEWS_DIR)/$(TOP)_$$name.lib CHECK_LEF=$(VIEWS_DIR)/$(TOP).lef \
 	    CHECK_REPORT=$$base.rpt $(timing_model_check) > $$base.log 2>&1 || status=1; \
-	  grep -v '^\[\(INFO\|WARNING\)' $$base.log; done; \
+	  grep -v '^\[\(INFO\|WARNING\)' $$base.log; done; done; \
 	exit $$status
 
 check-abstract: $(VIEWS_DIR)/$(TOP).lef $(view_def)
@@ -263,8 +290,16 @@ check-abstract: $(VIEWS_DIR)/$(TOP).lef $(view_def)
 
 # a model whose clock-to-output is 40 ps short of its block
 timing_model_case = tests/cases/timing_model_bad
-timing_model_bad = CHECK_CORNER=SS CHECK_NETLIST=$(timing_model_case)/block.v CHECK_SPEF=$(timing_model_case)/block.spef \
-	CHECK_TABLE=$(CHECK_DIR)/selftest/timing_model_bad.flat CHECK_PORT_SDC=$(CHECK_DIR)/selftest/timing_model_bad.ports.sdc
+timing_model_bad = CHECK_MODE=func CHECK_CORNER=SS CHECK_NETLIST=$(timing_model_case)/block.v \
+	CHECK_SPEF=$(timing_model_case)/block.spef CHECK_TABLE=$(CHECK_DIR)/selftest/timing_model_bad.flat \
+	CHECK_PORT_SDC=$(CHECK_DIR)/selftest/timing_model_bad.ports.sdc
+
+# a shift model with the same fault on a register behind a clock gate that scan_en holds open, which flat timing
+# sees only with the gate open
+timing_model_shift_case = tests/cases/timing_model_shift_bad
+timing_model_shift_bad = CHECK_MODE=shift CHECK_CORNER=SS CHECK_NETLIST=$(timing_model_shift_case)/block.v \
+	CHECK_SPEF=$(timing_model_shift_case)/block.spef CHECK_TABLE=$(CHECK_DIR)/selftest/timing_model_shift_bad.flat \
+	CHECK_PORT_SDC=$(CHECK_DIR)/selftest/timing_model_shift_bad.ports.sdc
 
 check-timing-model-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
@@ -274,6 +309,14 @@ check-timing-model-selftest:
 	$(call expect_miss,check-timing-model,env $(timing_model_bad) CHECK_STEP=model \
 	  CHECK_LIB=$(timing_model_case)/block_ss.lib CHECK_LEF=$(timing_model_case)/block.lef \
 	  CHECK_REPORT=$(CHECK_DIR)/selftest/timing_model_bad.rpt $(timing_model_check),^MISS timing_model SS out_max dout)
+	@env $(timing_model_shift_bad) CHECK_STEP=flat CHECK_SDC=$(timing_model_shift_case)/mode.sdc $(timing_model_check) \
+	  > $(CHECK_DIR)/selftest/timing_model_shift_bad.flat.log 2>&1 || \
+	  { tail -n 20 $(CHECK_DIR)/selftest/timing_model_shift_bad.flat.log; echo "flat timing of the shift case failed"; \
+	  exit 1; }
+	$(call expect_miss,check-timing-model-shift,env $(timing_model_shift_bad) CHECK_STEP=model \
+	  CHECK_LIB=$(timing_model_shift_case)/block_ss.lib CHECK_LEF=$(timing_model_shift_case)/block.lef \
+	  CHECK_REPORT=$(CHECK_DIR)/selftest/timing_model_shift_bad.rpt \
+	  $(timing_model_check),^MISS timing_model shift SS out_max dout clk: +40)
 
 # an abstract with a pin on the wrong edge, an open layer and no VSS, against a layout with a misplaced clock pin
 check-abstract-selftest:

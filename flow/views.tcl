@@ -31,10 +31,16 @@ switch $::env(VIEW) {
     set ::env(FUNC_SDC) $::env(VIEW_SDC)
     source flow/constraints.tcl
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(VIEW_SPEF)
-    read_spef $::env(VIEW_SPEF)
-    write_timing_model -corner $corner -library_name $::env(TOP)_$corner $::env(VIEW_LIB)
+
+    # a corner's shift model reads the parasitics that its functional session extracted
+    if {[info exists ::env(VIEW_PARASITICS)]} {
+      read_spef $::env(VIEW_PARASITICS)
+    } else {
+      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      write_spef $::env(VIEW_SPEF)
+      read_spef $::env(VIEW_SPEF)
+    }
+    write_timing_model -corner $corner -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
   }
   default {
     error "unknown view $::env(VIEW)"

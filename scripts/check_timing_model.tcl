@@ -2,6 +2,7 @@ set check_name check-timing-model
 source scripts/check_kit.tcl
 
 set step $::env(CHECK_STEP)
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set netlist [require_file $::env(CHECK_NETLIST)]
 set table $::env(CHECK_TABLE)
@@ -191,6 +192,14 @@ switch $step {
     close $channel
     puts "port constraints: [llength $kept] lines kept, left out: [join [lmap {command count} $dropped {string cat "$command $count"}] {, }]"
 
+    # in shift mode scan_en holds every clock gate's SE at 1, and this timer then passes no rising edge through the
+    # gate while the model writer does. The case is lifted for the flat figures alone, as in the clock tree check,
+    # and the port's own paths are cut, since the model's top keeps scan_en at 1.
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -from [get_ports scan_en]
+    }
+
     set rows [concat [port_slacks] [flat_insertion]]
     set channel [open $table w]
     puts $channel [join $rows \n]
@@ -199,6 +208,8 @@ switch $step {
   }
 
   model {
+    # figures of the functional mode are labelled by the corner alone, those of another mode by both
+    set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
     set model [require_file $::env(CHECK_LIB)]
     set abstract [require_file $::env(CHECK_LEF)]
     read_lef $abstract
@@ -289,7 +300,7 @@ switch $step {
     set untimed [lmap bit $bits {expr {$bit in $timed ? [continue] : $bit}}]
 
     set report [open $::env(CHECK_REPORT) w]
-    puts $report "[file tail $model] against flat timing of [file tail $netlist] with [file tail $::env(CHECK_SPEF)] at $corner"
+    puts $report "[file tail $model] against flat timing of [file tail $netlist] with [file tail $::env(CHECK_SPEF)] at $label"
     puts $report "slack of each port's worst path in ps, with port delays counted from the clock edge at the port,"
     puts $report "and insertion delay from the clock port; difference = model - flat, bound $bound ps either way"
     puts $report ""
@@ -297,7 +308,7 @@ switch $step {
     puts $report [join $rows \n]
     close $report
 
-    puts "bound $bound ps either way, $compared figures compared at $corner, listed in $::env(CHECK_REPORT)"
+    puts "bound $bound ps either way, $compared figures compared at $label, listed in $::env(CHECK_REPORT)"
     foreach kind [lsort [dict keys $worst]] {
       lassign [dict get $worst $kind] difference where
       puts [format "largest difference %-15s %+7.2f ps (%s)" $kind $difference $where]
@@ -307,10 +318,10 @@ switch $step {
     }
     if {[llength $untimed]} { puts "ports with no timed path in either analysis: [join $untimed {, }]" }
     if {[llength $misses]} {
-      foreach miss $misses { puts "MISS timing_model $corner $miss" }
+      foreach miss $misses { puts "MISS timing_model $label $miss" }
       exit 1
     }
-    puts "check-timing-model: [file tail $model] within $bound ps of flat timing at $corner"
+    puts "check-timing-model: [file tail $model] within $bound ps of flat timing at $label"
   }
 
   default {
