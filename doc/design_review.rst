@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,23 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - The README gives the counts of both releases. The specification's ceiling of 100,000 instances is unchanged.
      - synthesis cell count; sign-off size
+   * - DR-23
+     - Address 0x04 had no register in release 1.1, and the release 1.1 testbench writes each camera's whole register image from 0x00 with a random word at 0x04 to 0x0F, as a host may. With CONTROL in place, every such word with bit 0 set bypasses the camera's next frame. The release 1.1 testbench run unchanged on the patched RTL fails ``node_boundary`` with 2,717 errors (first at cycle 6,759, 3fff3fff where 3fff0400 is expected) and ``config_mid_frame`` with 6,533.
+     - medium
+     - The address is given by the change, so the RTL stays as planned. The interface document states that a packet which spans 0x04 must carry the intended CONTROL word, and the patched testbench writes a chosen CONTROL word there. The failure of the unchanged release 1.1 testbench on the patched RTL and on the ECO's netlist is listed as an open item.
+     - the patched testbench's runs; the release 1.1 testbench on the patched RTL (open item)
+   * - DR-24
+     - The plan changed the RTL alone. The release 1.1 testbench rejects a best-candidate record with any of bits [15:10] set, the model has no register at 0x04 and predicts corrected pixels and the mesh reference for a bypassed frame, and the model self-test expects nothing at address 4. Bypassed pixels, the unit reference and bit [10] would go unchecked.
+     - medium
+     - The model, the testbench and the model self-test change in the same ECO patch. The model takes CONTROL into both copies, passes the in-frame pixels of a bypassed frame unchanged, uses 4096 as the reference gain of all three channels and writes bit [10]. The testbench compares bit [10] on every best-candidate record.
+     - run ``bypass`` and every other run of the patched testbench, against the patched model; the patched model self-test
+   * - DR-25
+     - The mutant-proof harness connects both search units by name and lacks the new ports, so it does not compile on the patched RTL, and the replace text of mutant 110 no longer matches the patched lines.
+     - low
+     - The harness and the mutant's text are patched with the rest, and ``best_bypass`` is among the compared outputs.
+     - the mutant proofs on the patched copy
+   * - DR-26
+     - Found by a second reading of the change: a frame whose start and end of frame fall on one single-beat line gets its best-candidate record before the search has loaded that frame's settings. After ``pix_rst_n`` the record carries the settings from before the reset (bit [10] set where 0 is due, frame 2 instead of 0). Release 1.1 gives the same wrong frame number and score.
+     - low
+     - No change in release 1.2, since the behaviour predates the ECO and frames of one beat do not occur in the cameras' formats. Listed as an open item.
+     - none (open item)

@@ -9,7 +9,8 @@ ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
 ECO1_CONFIG = signoff/$(TOP)_eco1.toml
 ECO1_START = $(FLOW_DIR)/7_eco
 
-.PHONY: eco1-source eco1-synth eco1-patch eco1 eco1-views eco1-checks eco1-lock-bench eco1-eqcheck
+.PHONY: eco1-source eco1-synth eco1-patch eco1 eco1-views eco1-checks eco1-eqcheck eco1-except eco1-hold-correlation \
+	eco1-lock-bench
 
 # patched copy of the RTL, model, testbench and design description, with paths into the copy
 eco1-source: $(ECO1_SRC)/stamp
@@ -55,7 +56,7 @@ $(ECO1_PATCH): $(ECO1_DIR)/patch/inputs.sha256 $(ECO1_NETLIST) $(ECO1_START).v
 # timing eco's script; the second run repairs what the first one's routing left
 ECO1_STAGE = FLOW_DIR=$(ECO1_FLOW) ECO_CHAINS_IN=$(FLOW_DIR)/3_gpl.chains ECO_CHAINS_OUT=$(ECO1_FLOW)/eco1.chains
 
-$(ECO1_FLOW)/eco1_patch.stamp: flow-always | $(GRADE_TCL)
+$(ECO1_FLOW)/eco1_patch.stamp: $(ECO1_PATCH) $(ECO1_START).odb flow-always | $(GRADE_TCL)
 	@mkdir -p $(ECO1_FLOW)
 	@{ sha256sum $(eco_inputs) flow/eco_apply.tcl $(ECO1_PATCH) $(ECO1_START).odb $(ECO1_START).spef \
 	  $(FLOW_DIR)/3_gpl.chains && $(foreach name,$(eco_settings),echo '$(name)=$($(name))' &&) true; } > $@.next
@@ -101,3 +102,34 @@ eco1-except: $(ECO1_FLOW)/eco1.odb $(ECO1_PATCH)
 	  text = re.sub(r'except = \[[^]]*\]', 'except = [\n' + body.replace('\\\\', '\\\\\\\\') + ']', text, count=1); \
 	  open(sys.argv[2], 'w').write(text)" $(ECO1_DIR)/except.txt $(ECO1_CONFIG)
 	@echo "$$(wc -l < $(ECO1_DIR)/except.txt) names in the frozen exceptions of $(ECO1_CONFIG)"
+
+# the eco's final netlist against the patched RTL
+eco1-eqcheck: $(ECO1_FLOW)/eco1.v $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory -o $(ECO1_FLOW)/eco1.v eqcheck EQCHECK_NETLIST=$(ECO1_FLOW)/eco1.v \
+	  RTL_LIST=$(ECO1_SRC)/files.f SYNTH_DIR=$(ECO1_DIR)/synth EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+
+# the project's checks and the hand-off views of the eco's layout, with the patched sources; an inner make that
+# named the patched RTL list or synthesis folder would take them for release 1.1's and lay it out again, so
+# the checks name their RTL files apart and the equivalence run holds the eco's netlist as it is
+ECO1_BENCH_FILES = $(addprefix $(ECO1_SRC)/,rtl/portia_pkg.sv rtl/portia_tables_pkg.sv model/portia_model_pkg.sv \
+	tb/portia_tb_pkg.sv tb/portia_axis_checker.sv tb/portia_tb.sv)
+ECO1_CHECKS = FINAL_DEF=$(ECO1_FLOW)/eco1.def FINAL_NETLIST=$(ECO1_FLOW)/eco1.v \
+	SCAN_CHAIN_LIST=$(ECO1_FLOW)/eco1.chains CHECK_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
+	VIEW_WORK=$(ECO1_DIR)/view_work view_db=$(ECO1_FLOW)/eco1.odb \
+	CHECK_RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" BENCH_FILES="$(ECO1_BENCH_FILES)"
+
+eco1-views: $(ECO1_FLOW)/eco1.odb $(ECO1_SRC)/stamp
+	$(MAKE) --no-print-directory views $(ECO1_CHECKS)
+
+eco1-checks: $(ECO1_FLOW)/eco1.odb $(ECO1_SRC)/stamp
+	$(MAKE) --no-print-directory -k checks $(ECO1_CHECKS)
+
+# hold of the layout stages' estimates, the eco's own extraction and sign-off, on the eco's layout
+eco1-hold-correlation: $(ECO1_FLOW)/eco1.odb
+	$(MAKE) --no-print-directory hold-correlation HOLD_DIR=$(ECO1_DIR)/hold_correlation \
+	  HOLD_FINAL_DB=$(ECO1_FLOW)/eco1.odb HOLD_EXTRACTED_SPEF=$(ECO1_FLOW)/eco1.spef \
+	  HOLD_SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP)_eco1/parasitics/FF.spef
+
+# sign-off checks of the patched sources, as CI runs them
+eco1-lock-bench: $(ECO1_SRC)/stamp
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1-bench

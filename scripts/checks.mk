@@ -113,7 +113,8 @@ check-outline-selftest:
 	  CHECK_FLOORPLAN_DEF=tests/cases/outline_bad/layout.def $(check_session) scripts/check_outline.tcl,^MISS outline_ratio)
 
 # control outputs after both resets, in four states from an unknown start
-RESET_X_FILES = $(RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
+CHECK_RTL_FILES ?= $(RTL_FILES)
+RESET_X_FILES = $(CHECK_RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
 
 check-reset-x:
 	@$(call run_check,$(SIM) $(RESET_X_FILES) --top reset_x_tb --seed 1,$(CHECK_DIR)/reset_x.log)
