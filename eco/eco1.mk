@@ -10,7 +10,7 @@ ECO1_CONFIG = signoff/$(TOP)_eco1.toml
 ECO1_START = $(FLOW_DIR)/7_eco
 
 .PHONY: eco1-source eco1-synth eco1-patch eco1 eco1-views eco1-checks eco1-eqcheck eco1-except eco1-hold-correlation \
-	eco1-lock-bench
+	eco1-lock-bench eco1-model-selftest
 
 # patched copy of the RTL, model, testbench and design description, with paths into the copy
 eco1-source: $(ECO1_SRC)/stamp
@@ -133,3 +133,8 @@ eco1-hold-correlation: $(ECO1_FLOW)/eco1.odb
 # sign-off checks of the patched sources, as CI runs them
 eco1-lock-bench: $(ECO1_SRC)/stamp
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1-bench
+
+# the patched reference model against its hand-computed cases
+eco1-model-selftest: $(ECO1_SRC)/stamp
+	$(SIM) $(ECO1_SRC)/rtl/portia_pkg.sv $(ECO1_SRC)/model/portia_model_pkg.sv $(ECO1_SRC)/tests/model_selftest.sv \
+	  --top model_selftest --seed 1
