@@ -99,7 +99,7 @@ eco1-except: $(ECO1_FLOW)/eco1.odb $(ECO1_PATCH)
 	$(LAYOUT_PYTHON) -c "import re, sys; names = open(sys.argv[1]).read().split(); \
 	  text = open(sys.argv[2]).read(); \
 	  body = ''.join('  \"%s\",\n' % name for name in names); \
-	  text = re.sub(r'except = \[[^]]*\]', 'except = [\n' + body.replace('\\\\', '\\\\\\\\') + ']', text, count=1); \
+	  text = re.sub(r'except = \[(\]|.*?\n\])', lambda match: 'except = [\n' + body + ']', text, count=1, flags=re.S); \
 	  open(sys.argv[2], 'w').write(text)" $(ECO1_DIR)/except.txt $(ECO1_CONFIG)
 	@echo "$$(wc -l < $(ECO1_DIR)/except.txt) names in the frozen exceptions of $(ECO1_CONFIG)"
 

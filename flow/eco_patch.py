@@ -434,35 +434,59 @@ def main():
     for name in new_registers:
         master, pins = new.instances[name]
         port, gates, enable = register_clock[name]
-        data = new.net_value(pins['D'][0])
-        state = LEAVES.register(name)
 
-        # a group whose enable differs from the new one only where the data holds the state can clock
-        # the register with the data as synthesized; the tightest such group opens least often
-        best = None
+        # a group with the same clock enable takes the data as synthesized. Failing that, the nearest register of a
+        # group whose enable covers the new one lends its leaf, and the new enable goes into the data as a
+        # multiplexer that holds the state; a test on random values alone would miss a rare enable such as one
+        # address
+        same = []
+        wider = []
         for (group_port, group_enable), members in groups.items():
-            if group_port != port or (group_enable ^ enable) & (data ^ state):
+            if group_port != port:
                 continue
-            rank = (group_enable != enable, bin(group_enable).count('1'))
-            if best is None or rank < best[0]:
-                best = (rank, members)
-            elif rank == best[0]:
-                best[1].extend(members)
-        if best is None:
-            raise SystemExit('no clock group of the start can clock %s' % name)
-        edits.append(('clock', name, best[1]))
-        edits.append(('connect', name, 'D', implement(pins['D'][0])))
-        lines.append('new register %s %s, clocked beside %d registers (same enable: %s)'
-                     % (name, copies[name][0], len(best[1]), 'no' if best[0][0] else 'yes'))
+            if group_enable == enable:
+                same.extend(members)
+            elif not enable & ~group_enable & MASK:
+                wider.extend(members)
+        if same:
+            edits.append(('clock', name, same))
+            edits.append(('connect', name, 'D', implement(pins['D'][0])))
+            lines.append('new register %s %s, clocked beside %d registers of the same enable'
+                         % (name, copies[name][0], len(same)))
+            continue
+        if not wider:
+            raise SystemExit('no clock group of the start covers the enable of %s' % name)
+        edits.append(('clock', name, wider))
+        enables = [implement(new.instances[gate][1]['ENA'][0]) for gate in gates]
+        base = arguments.prefix + re.sub(r'[^\w]', '_', name)
+        while len(enables) > 1:
+            both = '%s_enable_%d' % (base, len(enables))
+            edits += [('instance', both, 'AND2x2_ASAP7_75t_R'), ('net', both + '_net'),
+                      ('connect', both, 'Y', both + '_net'), ('connect', both, 'A', enables.pop()),
+                      ('connect', both, 'B', enables.pop())]
+            enables.append(('net', both + '_net'))
+        held = base + '_held'
+        state_net = base + '_state'
+        disabled = base + '_disabled'
+        edits += [('instance', state_net, 'INVx1_ASAP7_75t_R'), ('net', state_net + '_net'),
+                  ('connect', state_net, 'A', ('net', new_nets[pins['QN'][0]])),
+                  ('connect', state_net, 'Y', state_net + '_net'),
+                  ('instance', disabled, 'INVx1_ASAP7_75t_R'), ('net', disabled + '_net'),
+                  ('connect', disabled, 'A', enables[0]), ('connect', disabled, 'Y', disabled + '_net'),
+                  ('instance', held, 'AO22x1_ASAP7_75t_R'), ('net', held + '_net'),
+                  ('connect', held, 'Y', held + '_net'),
+                  ('connect', held, 'A1', enables[0]), ('connect', held, 'A2', implement(pins['D'][0])),
+                  ('connect', held, 'B1', ('net', disabled + '_net')), ('connect', held, 'B2', ('net', state_net + '_net')),
+                  ('connect', name, 'D', ('net', held + '_net'))]
+        lines.append('new register %s %s, clocked beside %d registers of wider enables, its own enable in the data'
+                     % (name, copies[name][0], len(wider)))
 
     for end in ends:
         if end[0] == 'register':
             name, gates, start_gates = end[1:]
             pins = new.instances[name][1]
-            data = new.net_value(pins['D'][0])
-            state = LEAVES.register(name)
-            if (new.enable(gates) ^ start.enable(start_gates)) & (data ^ state):
-                raise SystemExit('register %s needs another clock enable' % name)
+            if new.enable(gates) != start.enable(start_gates):
+                raise SystemExit('register %s changed its clock enable' % name)
             edits.append(('reconnect', name, 'D', implement(pins['D'][0])))
             lines.append('changed register %s' % name)
         elif end[0] == 'macro':
@@ -502,11 +526,11 @@ def main():
             elif edit[0] == 'clock':
                 handle.write('eco_clock {%s} {%s}\n' % (edit[1], ' '.join('{%s}' % name for name in edit[2])))
 
-    counts = collections.Counter(master for master, _ in copies.values())
+    counts = collections.Counter(edit[2] for edit in final if edit[0] == 'instance')
     with open(arguments.report, 'w') as handle:
         handle.write('ends changed %d\n' % len(ends))
         handle.write('new registers %d\n' % len(new_registers))
-        handle.write('cells copied %d\n' % len(copies))
+        handle.write('cells added %d\n' % sum(counts.values()))
         handle.write('tie cells %d\n' % ties)
         for master, count in sorted(counts.items()):
             handle.write('master %s %d\n' % (master, count))

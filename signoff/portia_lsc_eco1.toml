@@ -93,7 +93,6 @@ except = [
   "bypass[7]$_DFF_P_",
   "load_slew78763",
   "load_slew83535",
-  "rebuffer122625",
   "u_config.frame_bypass[0]$_SDFFE_PP0P_",
   "u_config.frame_bypass[1]$_SDFFE_PP0P_",
   "u_config.frame_bypass[2]$_SDFFE_PP0P_",
