@@ -103,8 +103,10 @@ eco1-except: $(ECO1_FLOW)/eco1.odb $(ECO1_PATCH)
 	  open(sys.argv[2], 'w').write(text)" $(ECO1_DIR)/except.txt $(ECO1_CONFIG)
 	@echo "$$(wc -l < $(ECO1_DIR)/except.txt) names in the frozen exceptions of $(ECO1_CONFIG)"
 
-# the eco's final netlist against the patched RTL
+# the resynthesized netlist and the eco's final netlist, each against the patched RTL
 eco1-eqcheck: $(ECO1_FLOW)/eco1.v $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO1_NETLIST) \
+	  RTL_LIST=$(ECO1_SRC)/files.f SYNTH_DIR=$(ECO1_DIR)/synth EQCHECK_DIR=$(ECO1_DIR)/eqcheck_synth
 	$(MAKE) --no-print-directory -o $(ECO1_FLOW)/eco1.v eqcheck EQCHECK_NETLIST=$(ECO1_FLOW)/eco1.v \
 	  RTL_LIST=$(ECO1_SRC)/files.f SYNTH_DIR=$(ECO1_DIR)/synth EQCHECK_DIR=$(ECO1_DIR)/eqcheck
 
