@@ -10,7 +10,7 @@ ECO1_CONFIG = signoff/$(TOP)_eco1.toml
 ECO1_START = $(FLOW_DIR)/7_eco
 
 .PHONY: eco1-source eco1-synth eco1-patch eco1 eco1-views eco1-checks eco1-eqcheck eco1-except eco1-hold-correlation \
-	eco1-lock-bench eco1-model-selftest
+	eco1-lock-bench eco1-model-selftest eco1-release11-bench
 
 # patched copy of the RTL, model, testbench and design description, with paths into the copy
 eco1-source: $(ECO1_SRC)/stamp
@@ -140,3 +140,21 @@ eco1-lock-bench: $(ECO1_SRC)/stamp
 eco1-model-selftest: $(ECO1_SRC)/stamp
 	$(SIM) $(ECO1_SRC)/rtl/portia_pkg.sv $(ECO1_SRC)/model/portia_model_pkg.sv $(ECO1_SRC)/tests/model_selftest.sv \
 	  --top model_selftest --seed 1
+
+# the release 1.1 testbench and model, unchanged, on the eco's final netlist, each run of design.json; they
+# write random words at 0x04, which CONTROL now takes, so the runs are expected to fail (tb/pending)
+ECO1_GATE_MODELS = $(ECO1_DIR)/checks/models/cells.v $(ECO1_DIR)/checks/models/physical.v $(CLOCK_GATE_MODEL) \
+	$(MEMORY_MODELS)
+
+eco1-release11-bench: $(ECO1_FLOW)/eco1.v
+	@test -f $(ECO1_DIR)/checks/models/cells.v || { echo "run make eco1-checks first, for the cell models"; exit 1; }
+	@mkdir -p $(ECO1_DIR)/release11_bench
+	@sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json > $(ECO1_DIR)/release11_bench/runs.txt
+	@test -s $(ECO1_DIR)/release11_bench/runs.txt || { echo "no run found in design.json"; exit 1; }
+	@status=0; while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '__'); log=$(ECO1_DIR)/release11_bench/$$name.log; \
+	  $(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(ECO1_GATE_MODELS) $(ECO1_FLOW)/eco1.v $(BENCH_FILES) \
+	    --top portia_tb --seed 1 $$arguments +period_ns=0.909 > $$log 2>&1; \
+	  echo "$$arguments: $$(grep -h 'BENCH' $$log | tail -n 1)"; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' || status=1; \
+	done < $(ECO1_DIR)/release11_bench/runs.txt; exit $$status
