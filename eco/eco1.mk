@@ -158,3 +158,9 @@ eco1-release11-bench: $(ECO1_FLOW)/eco1.v
 	  echo "$$arguments: $$(grep -h 'BENCH' $$log | tail -n 1)"; \
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || status=1; \
 	done < $(ECO1_DIR)/release11_bench/runs.txt; exit $$status
+
+# a picture of the eco's layout
+$(ECO1_FLOW)/eco1.png: $(ECO1_FLOW)/eco1.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(ECO1_FLOW)/eco1_picture.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/eco1_picture.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
