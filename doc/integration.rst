@@ -69,7 +69,7 @@ Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off from the routed database that the ECO stage writes, and puts it alone in ``build/views``. Logs and work files stay beside the layout, and anything else found in the folder is removed.
+``make views`` builds the hand-off from the routed database that the ECO stage writes, and puts it alone in ``build/views``. Logs and work files stay beside the layout, and anything else found in the folder is removed. The views of release 1.2 come from the routed database of its functional ECO: ``make eco1-views`` writes them, under the same names, to ``build/eco1/views``. Its ports, pins, outline and clock tree are those of release 1.1, so the abstract and the pin placement are unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -313,3 +313,30 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,001
      - release.rst
+   * - eco1-a
+     - functional ECO on final-2 (patch, repair, routing)
+     - +6.2 (eco extraction)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,022
+     - eco1.rst (first rule for new registers; sign-off's equiv failed on four of them)
+   * - eco1-b
+     - functional ECO on final-2, eco1_patch then eco1
+     - -63.0 after the patch's routing, +6.2 after eco1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,022
+     - eco1.rst
+   * - signoff-6
+     - whole sign-off of eco1-b with the eco's configuration
+     - +12.0 (func SS)
+     - 0
+     - +2.85 (FF)
+     - 0
+     - 0
+     - 10,022
+     - eco1.rst
