@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - The mutant-proof harness connects both search units by name and lacks the new ports, so it does not compile on the patched RTL, and the replace text of mutant 110 no longer matches the patched lines.
      - low
      - The harness and the mutant's text are patched with the rest, and ``best_bypass`` is among the compared outputs.
-     - the mutant proofs on the patched copy
+     - the mutant proofs run once by hand on the patched copy (mutant 110 and the inverted column refused, mutant 97 proved); no make target runs them there, since the proof script reads the frozen sources
    * - DR-26
      - Found by a second reading of the change: a frame whose start and end of frame fall on one single-beat line gets its best-candidate record before the search has loaded that frame's settings. After ``pix_rst_n`` the record carries the settings from before the reset (bit [10] set where 0 is due, frame 2 instead of 0). Release 1.1 gives the same wrong frame number and score.
      - low
