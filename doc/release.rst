@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Portia-LSC is the block at commit 634a374. It adds the correction bypass, CONTROL at address 0x04 of each camera with BYPASS in bit 0, to release 1.1 as a functional ECO on release 1.1's routed database. The frozen RTL, constraints, testbench and model of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database from its own scripts. The changes to the RTL, model, testbench and tests are patches in ``eco/eco1/``, which ``make`` applies to a copy in ``build/eco1/src``. ``make signoff`` builds both releases and signs off both configurations, then ``signoff run signoff/portia_lsc_eco1.toml --release`` applies the release bars to the ECO.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- CONTROL (0x04), shadow and active copies for each camera, reset 0, with BYPASS in bit 0 (specification, section Correction bypass; interface, section Register write). A bypassed frame leaves with unit gain after the same 12 cycles, the search scores it with unit gain as the reference, and its best-candidate record carries BYPASS in bit [10]. Address 0x04 is no longer ignored, so a packet that writes a whole register image must carry the intended CONTROL word there.
+- The ECO stage (``make eco1``): synthesis of the patched RTL, the patch of 45 changed and 19 new registers (``flow/eco_patch.py``), placement of the new cells in free sites with every start cell held, clocks from existing leaf nets, the new flops in the nearest scan chains, and incremental routing and repair of the touched nets in the timing ECO's script (``runs/eco1.rst``).
+- The sign-off configuration ``signoff/portia_lsc_eco1.toml`` with the same limits, a frozen table on release 1.1's routed database and the ECO's goals: no start cell moved beyond those resized, at most 1,000 cells added, and release 1.1's goals on standard-cell power and area.
+- Shift-mode timing models for each corner, and every model written without the case analysis on ``scan_en``, which the model writer had taken into the hold arc of ``m_stat_tready`` (integration notes, section Hand-off views). These apply to the views of both releases.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` at 634a374 (run release-3), release 1.1's configuration
+     - SIGNOFF PASS, 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` then passed every check, the timing models of both modes included
+   * - ``make signoff`` at 634a374 (run release-3), the ECO's configuration
+     - SIGNOFF PASS, 30 checks passed (frozen among them), antenna, rebuilt, levels and faults not applicable; ``make eco1-checks`` then passed every check on the ECO's layout; ``make eco1-eqcheck`` proved the resynthesized netlist and ended undecided on the final netlist, so the exit status is 2
+   * - ``signoff run signoff/portia_lsc_eco1.toml --release`` (run release-3)
+     - SIGNOFF PASS, 30 checks passed, the same four not applicable; exit status 0
+
+The figures of the release run equal those of signoff-6 and of the README, on the same layout (run eco1-b), and the run rebuilt release 1.1's layout of run final-2 byte for byte.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (signoff-5)
+     - Release 1.2 (signoff-6)
+   * - cells added, removed, resized, moved against release 1.1
+     -
+     - 252, 67, 36, 2 (goal: at most 1,000 added, none moved beyond those resized)
+   * - setup WNS at SS, hold WNS at FF
+     - +10.0 ps, +2.9 ps
+     - +12.0 ps, +2.85 ps
+   * - standard-cell power at full load, TT (sign-off)
+     - 15.76 mW
+     - 15.81 mW
+   * - whole block with the macro estimates
+     - 76.98 mW
+     - 77.03 mW
+   * - standard-cell area
+     - 10,001 um2
+     - 10,022 um2
+   * - static drop VDD, VSS
+     - 1.05%, 1.08%
+     - 1.05%, 1.08%
+   * - clock insertion, skew, slew at SS (check-clock-tree)
+     - 317.5, 44.6, 43.5 ps
+     - 317.6, 44.2, 44.4 ps
+   * - SLVT share, idle share of full load
+     - 10.23%, 5.2%
+     - 10.27%, 5.1%
+   * - scan flops on 8 chains
+     - 13,071
+     - 13,090
+
+Open items
+~~~~~~~~~~
+
+``tb/pending`` lists two misses. The equivalence checker proves the resynthesized netlist of the patched RTL equal to it, but ends undecided on the ECO's final netlist, whose structure is release 1.1's, so ``make signoff`` ends with status 2; sign-off's equiv proves that netlist equal to the resynthesized one, and its rtl check compares it with the patched RTL. The release 1.1 testbench, run unchanged, fails all 11 of its runs on the patched RTL and on the ECO's final netlist, because it writes a random word at 0x04 (design review DR-23).
+
+These stand open or are stated for the integration:
+
+- A frame whose start and end of frame fall on one single-beat line gets its best-candidate record before the search has loaded that frame's settings, which after ``pix_rst_n`` are those from before the reset (DR-26). Release 1.1 behaves the same.
+- The worst hold slack inside the block is +2.85 ps at FF. The ECO's own extraction read hold at most 3.60 ps above sign-off on its layout, inside its 5 ps margin.
+- The timing models now carry setup and hold arcs on ``scan_en``, which the top holds by its own case analysis in each mode.
+- The estimates and kit limits of release 1.0 stand: black-box macros in DRC and LVS, typical-only macro views, one RC set.
+
 Release 1.1
 -----------
 

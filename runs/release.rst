@@ -1,6 +1,63 @@
 Release runs
 ============
 
+Release 1.2 (run release-3)
+---------------------------
+
+The release run release-3 started from a clean clone of commit 634a374, with an empty build folder, and ran ``make signoff`` at eight threads with an empty HOME. It rebuilt release 1.1's layout (its ``7_eco.def`` is the file of release-2, byte for byte) and the ECO's layout (its ``eco1.def`` is the file of run eco1-b), signed off both configurations and ran the project's checks on both layouts. When the ECO's whole sign-off had ended, ``signoff run signoff/portia_lsc_eco1.toml --release`` ran on the same build in ``build/signoff/release-eco1`` (15 minutes), beside the ECO's checks.
+
+The whole sign-off of release 1.1 ended ``SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check comparing 24 figures, and ``make checks`` then passed every check on its layout, the timing models of both modes included::
+
+    check-timing-model: portia_lsc_ss.lib within 5 ps of flat timing at SS
+    check-timing-model: portia_lsc_shift_ss.lib within 5 ps of flat timing at shift SS
+    full load 15.719 mW, idle 0.810 mW, idle_power_pct 5.2 (limit 15)
+
+The whole sign-off of the ECO's configuration::
+
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  frozen       7 of 7 items passed, 200 s
+    PASS  bench        16 of 16 items passed, 203 s
+    PASS  coverage     3 of 3 items passed, 209 s
+    PASS  rtl          7 of 7 items passed, 688 s
+    PASS  ir           2 of 2 items passed, 804 s
+    PASS  gatesim      24 of 24 items passed, 901 s
+    PASS  mutants      2 of 2 items passed, 1042 s
+    PASS  drc          3 of 3 items passed, 1105 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS portia_lsc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff-6::
+
+    synth_cells=45536 cell_area_um2=10022 wire_length_um=4.5867e+05 power_mw=77.03 setup_slack_ns=0.012011
+    hold_slack_ns=0.00285 eco_moves_beyond_resizing=-34 cell_power_mw=15.814
+
+The release bars on the ECO::
+
+    PASS  frozen       7 of 7 items passed, 211 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS portia_lsc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release exit 0
+
+``make eco1-checks`` on the ECO's layout passed every check::
+
+    slvt_share_pct 10.27 (limit 28)
+    full load 15.769 mW, idle 0.811 mW, idle_power_pct 5.1 (limit 15)
+    check-outline: 261.630 x 174.420 um, ratio 1.5000, 51.36% at the floorplan and 55.51% final
+    RESET X PASS
+    SCAN SHIFT PASS
+    check-timing-model: portia_lsc_shift_ff.lib within 5 ps of flat timing at shift FF
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+
+``make eco1-eqcheck`` then proved the resynthesized netlist equal to the patched RTL and ended undecided on the ECO's final netlist, so ``make signoff`` ended with status 2 after 111 minutes::
+
+    eqcheck: equivalent (build/eco1/synth/portia_lsc.v)
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    make signoff exit 2
+
+That miss is the one listed in ``tb/pending`` (``runs/eco1.rst``, ``tools/README.rst``). Nothing else failed, and no check was skipped.
+
 Release 1.1 (run release-2)
 ---------------------------
 

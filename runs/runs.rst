@@ -340,3 +340,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,022
      - eco1.rst
+   * - release-3
+     - whole sign-off of both configurations from a clean clone of 634a374, and the ECO's release bars
+     - +10.0 (1.1), +12.0 (1.2), func SS
+     - 0
+     - +2.9 (1.1), +2.85 (1.2), FF
+     - 0
+     - 0
+     - 10,001 (1.1), 10,022 (1.2)
+     - release.rst
