@@ -29,6 +29,8 @@ Verdicts
      - SIGNOFF PASS, 30 checks passed (frozen among them), antenna, rebuilt, levels and faults not applicable; ``make eco1-checks`` then passed every check on the ECO's layout; ``make eco1-eqcheck`` proved the resynthesized netlist and ended undecided on the final netlist, so the exit status is 2
    * - ``signoff run signoff/portia_lsc_eco1.toml --release`` (run release-3)
      - SIGNOFF PASS, 30 checks passed, the same four not applicable; exit status 0
+   * - ``signoff run signoff/portia_lsc.toml --release`` (run release-3)
+     - SIGNOFF PASS, 29 checks passed, the same five as above not applicable; exit status 0
 
 The figures of the release run equal those of signoff-6 and of the README, on the same layout (run eco1-b), and the run rebuilt release 1.1's layout of run final-2 byte for byte.
 
