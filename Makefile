@@ -14,7 +14,6 @@ include scripts/checks.mk
 include scripts/instances.mk
 include scripts/correlation.mk
 include tests/mutants.mk
-include eco/eco1.mk
 
 .PHONY: all lock-bench model-selftest early mutants coverage signoff ci clean
 
@@ -38,14 +37,11 @@ early: $(FLOW_DIR)/3_place.def
 model-selftest:
 	$(SIM) rtl/portia_pkg.sv model/portia_model_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1
 
-# the whole sign-off of release 1.1 and of its eco: every check of the command on each final layout, then the
-# project's own checks on each
-signoff: eco views eco1 eco1-views
+# the whole sign-off: every check of the command on the final layout, then the project's own checks
+signoff: eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k eco1-checks eco1-eqcheck || status=1; \
 	exit $$status
 
 ci:

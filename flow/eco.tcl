@@ -1,11 +1,6 @@
 source flow/libraries.tcl
 source flow/report.tcl
-
-# the timing eco of the layout by default; a functional eco names its start, its results and its patch
-set stage_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco"}]
-set start_db [expr {[info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "$::env(FLOW_DIR)/6_final.odb"}]
-set patch [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : ""}]
-read_db $start_db
+read_db $::env(FLOW_DIR)/6_final.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set func_sdc $::env(FUNC_SDC)
@@ -34,7 +29,6 @@ source $::env(ROUTE_HOOKS)
 
 # every cell as it stands, to find the new, resized and moved ones once the repairs are done
 set started 0
-set eco_touched_nets {}
 proc start_eco {} {
   if {$::started} return
   set ::started 1
@@ -45,50 +39,12 @@ proc start_eco {} {
   global_route -start_incremental
 }
 
-# cells added, removed, resized and moved against the start, written out for the frozen check's exceptions
-proc eco_changes {} {
-  set block [ord::get_db_block]
-  set changes [dict create added {} removed {} resized {} moved {}]
-  set present {}
-  if {$::started} {
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-      dict set present $name 1
-      if {![info exists ::before($name)]} {
-        dict lappend changes added $name
-        continue
-      }
-      lassign $::before($name) master location orient
-      if {$master ne [[$inst getMaster] getName]} { dict lappend changes resized $name }
-      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { dict lappend changes moved $name }
-    }
-    foreach name [array names ::before] {
-      if {![dict exists $present $name]} { dict lappend changes removed $name }
-    }
-  }
-  set listing [open $::env(FLOW_DIR)/$::stage_name.changes w]
-  set summary {}
-  dict for {kind names} $changes {
-    foreach name [lsort $names] { puts $listing "$kind [string map {\\ {}} $name]" }
-    lappend summary "cells_$kind [llength $names]"
-  }
-  close $listing
-  return $summary
-}
-
 # parasitics of the sign-off run where they are given, else extracted here
 if {$::env(ECO_SPEF_SS) ne "" && $::env(ECO_SPEF_FF) ne ""} {
   read_spef -corner ss $::env(ECO_SPEF_SS)
   read_spef -corner ff $::env(ECO_SPEF_FF)
 } else {
-  extracted_parasitics ${stage_name}_before
-}
-
-# the functional patch goes in first, so that the repairs below see its cells
-if {$patch ne ""} {
-  start_eco
-  source flow/eco_apply.tcl
+  extracted_parasitics 7_eco_before
 }
 
 # shift mode first: the crossings that the functional constraints leave out of hold are timed there, and the
@@ -181,17 +137,13 @@ if {$started} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
-  foreach net_name $::eco_touched_nets {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
-  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [llength $edits] cells new, resized or moved, [dict size $touched] nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(FLOW_DIR)/${stage_name}_route_drc.rpt \
+  detailed_route -output_drc $::env(FLOW_DIR)/7_eco_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) -verbose 1
   filler_placement $::env(FILL_CELLS)
@@ -200,15 +152,15 @@ if {$started} {
 global_connect
 check_placement -verbose
 check_supplies
-check_routing $::env(FLOW_DIR)/${stage_name}_drc.rpt
+check_routing $::env(FLOW_DIR)/7_eco_drc.rpt
 
-write_db $::env(FLOW_DIR)/$stage_name.odb
-write_def $::env(FLOW_DIR)/$stage_name.def
-write_verilog $::env(FLOW_DIR)/$stage_name.v
+write_db $::env(FLOW_DIR)/7_eco.odb
+write_def $::env(FLOW_DIR)/7_eco.def
+write_verilog $::env(FLOW_DIR)/7_eco.v
 
-extracted_parasitics $stage_name
+extracted_parasitics 7_eco
 check_endpoints
-report_stage $stage_name [concat [list "eco_cells_changed [llength $edits]"] [eco_changes] \
+report_stage 7_eco [concat [list "eco_cells_changed [llength $edits]"] \
   [list [format "hold_shift_ps before %.1f after_repair %.1f" $shift_hold $shift_hold_after]] \
   [list "limit_violations before $limits after [limit_violations]"] \
   [list "drc_markers $::drc_markers"] [clock_summary]]

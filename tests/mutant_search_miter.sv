@@ -21,6 +21,7 @@ module mutant_search_miter
   input  logic [3:0][13:0]                   active_step_u,
   input  logic [3:0][13:0]                   active_step_v,
   input  logic [3:0][16:0]                   active_grid,
+  input  logic [3:0]                         active_bypass,
   input  logic [3:0][SEARCH_LANES-1:0][21:0] active_candidate_shift_u,
   input  logic [3:0][SEARCH_LANES-1:0][21:0] active_candidate_shift_v,
   input  logic [3:0][SEARCH_LANES-1:0][13:0] active_candidate_step_u,
@@ -56,6 +57,7 @@ module mutant_search_miter
     logic [2:0]  best_lane;
     logic        best_mesh_written;
     logic        best_row_skipped;
+    logic        best_bypass;
     logic [4:0]  best_rows;
     logic [33:0] best_score;
     logic [21:0] best_shift_u;
@@ -118,6 +120,7 @@ module mutant_search_miter
     .best_lane           (original.best_lane),
     .best_mesh_written   (original.best_mesh_written),
     .best_row_skipped    (original.best_row_skipped),
+    .best_bypass         (original.best_bypass),
     .best_rows           (original.best_rows),
     .best_score          (original.best_score),
     .best_shift_u        (original.best_shift_u),
@@ -140,6 +143,7 @@ module mutant_search_miter
     .best_lane           (mutant.best_lane),
     .best_mesh_written   (mutant.best_mesh_written),
     .best_row_skipped    (mutant.best_row_skipped),
+    .best_bypass         (mutant.best_bypass),
     .best_rows           (mutant.best_rows),
     .best_score          (mutant.best_score),
     .best_shift_u        (mutant.best_shift_u),
