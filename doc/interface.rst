@@ -314,7 +314,7 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
      - 0
      -
 
-The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n`` and wraps at 65536.
+The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n`` and wraps at 65536. Every field of a best-candidate record belongs to the frame whose number it carries: the candidate fields, rows, row_skipped, mesh_written and bypass come from the settings that this frame's start of frame took and from its own rows, for a frame of any length (revision B, release 1.3). The first frame after ``pix_rst_n`` therefore reports frame 0, and its settings are the reset values except where configuration packets accepted after the reset wrote them. A frame of one single-beat line reports rows 0 and lane 0 with score 0.
 
 Record order
 ~~~~~~~~~~~~
@@ -362,5 +362,6 @@ The statistics and the search are exact when every in-frame line is at least 32 
 - A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, and the frame's best-candidate record has row_skipped set.
 - A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
 - A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
+- A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and never a setting or number from before ``pix_rst_n``.
 
 Best-candidate records are written when no row is streaming out. When several wait, the lowest camera goes first.
