@@ -12,7 +12,8 @@ stage_scripts = flow/libraries.tcl flow/constraints.tcl flow/report.tcl
 floorplan_inputs = $(NETLIST) $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) \
   flow/floorplan.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/taps.tcl
 pdn_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/pdn.tcl
-global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/scan_stitch.tcl $(ROUTE_HOOKS)
+global_place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_place.tcl flow/clock_root.tcl flow/spares.tcl \
+  flow/scan_stitch.tcl $(ROUTE_HOOKS)
 place_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/place.tcl flow/ports.tcl
 cts_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/cts.tcl $(ROUTE_HOOKS)
 global_route_inputs = $(FUNC_SDC) $(GRADE_TCL) $(stage_scripts) flow/global_route.tcl $(ROUTE_HOOKS)

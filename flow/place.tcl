@@ -18,6 +18,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
+
+# spare cells stay where legalization put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -30,6 +30,14 @@ export PIN_SPAN = 60
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE = 25
 
+# spare cells: groups on a lattice of SPARE_RADIUS um, and one more for a register beyond SPARE_REACH um of
+# every group, which leaves room for the group's own extent and legalization under the 20 um rule
+export SPARE_RADIUS = 14
+export SPARE_REACH = 15
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L AO22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+
 # scan
 export SCAN_CHAINS = 8
 export SCAN_SYNC_PATTERN = (^|[./])u_[a-z0-9_]*sync[a-z0-9_]*[./]
@@ -87,7 +95,8 @@ floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPEC
   MACRO_CHANNEL MACRO_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V PIN_SPAN \
   TAP_CELL_NAME TAPCELL_DISTANCE
 pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
-global_place_settings = $(stage_settings) PLACE_DENSITY SCAN_CHAINS SCAN_SYNC_PATTERN
+global_place_settings = $(stage_settings) PLACE_DENSITY SPARE_RADIUS SPARE_REACH SPARE_CELLS SPARE_TIE_CELL SCAN_CHAINS \
+  SCAN_SYNC_PATTERN
 place_settings = $(stage_settings) SETUP_SLACK_MARGIN PORT_BUFFER_CELL
 cts_settings = $(stage_settings) CTS_GATE_PITCH CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
