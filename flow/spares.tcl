@@ -7,18 +7,21 @@ set row_height [[$first_row getSite] getHeight]
 set site_width [[$first_row getSite] getWidth]
 lassign [$first_row getOrigin] row_x row_y
 
-# registers of pix_clk, with their clock nets, as global placement left them
+# registers as global placement left them, and those of pix_clk with their clock nets
 set registers {}
+set pix_registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[clock_root [$inst findITerm CLK]] ne "pix_clk"} continue
   set box [$inst getBBox]
-  lappend registers [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+  lappend registers [list [$box xCenter] [$box yCenter]]
+  if {[clock_root [$inst findITerm CLK]] eq "pix_clk"} {
+    lappend pix_registers [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+  }
 }
-if {[llength $registers] == 0} { error "no pix_clk register found" }
+if {[llength $pix_registers] == 0} { error "no pix_clk register found" }
 
 # a lattice whose points lie at most SPARE_RADIUS from any place (i + j even), and a group at each point that
-# is the nearest for some register
+# is the nearest for some register of either clock
 set radius [expr {round($::env(SPARE_RADIUS) * $dbu)}]
 set x0 [$core xMin]
 set y0 [$core yMin]
@@ -84,7 +87,7 @@ foreach register [lsort -integer -index 0 $registers] {
 }
 
 # each group: SPARE_CELLS in two rows from its place, every input on the group's own tie cell, the register
-# clocked from the clock net of the nearest register and stitched into the scan chains with the rest
+# clocked from the clock net of the nearest pix_clk register and stitched into the scan chains with the rest
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} { error "no cell $name in the libraries" }
@@ -115,7 +118,7 @@ foreach place $places {
       switch [[$term getMTerm] getName] {
         CLK {
           set nearest ""
-          foreach register $registers {
+          foreach register $pix_registers {
             set distance [expr {abs([lindex $register 0] - $px) + abs([lindex $register 1] - $py)}]
             if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [lindex $register 2]] }
           }
