@@ -59,12 +59,8 @@ detailed_placement
 # tree
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
-
-# the tree builder moves the spare registers' clock pins to its leaf nets, so they are free while it runs
-unset_dont_touch [get_cells spare_*_sdfhx1_*]
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUFFERS)
-set_dont_touch [get_cells spare_*_sdfhx1_*]
 
 # timing against the built tree
 set ::clock_tree_built 1

@@ -88,10 +88,22 @@ puts [format "functional mode: setup %.1f ps, hold %.1f ps, %d limit violations"
 # the layout stages give slack beyond their target back for area, which at the last repair would leave the
 # few ends that it cannot reach behind
 repairs_keep_slack
-if {$setup < 0} {
+
+# limits first, then setup against the loads and buffers that their repair brought: in the other order the limit
+# buffers took 43 ps from a path that setup repair had left at +12 ps, with nothing left to mend it
+if {$limits > 0} {
+  start_eco
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {[worst_slack max ss] < 0} {
   start_eco
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 }
+unset_case_analysis [get_ports scan_en]
+set hold [worst_slack min ff]
+set_case_analysis 0 [get_ports scan_en]
 if {$hold < 0} {
   start_eco
   unset_case_analysis [get_ports scan_en]
@@ -99,9 +111,8 @@ if {$hold < 0} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# limits last, since the new buffers load the nets that they join
-if {$limits > 0 || ($started && [limit_violations] > 0)} {
-  start_eco
+# hold buffers load the nets that they join, so the limits are read once more
+if {$started && [limit_violations] > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   set_case_analysis 0 [get_ports scan_en]

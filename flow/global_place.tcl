@@ -11,7 +11,6 @@ repairs_spend_slack
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 source flow/spares.tcl
 source flow/scan_stitch.tcl
-set_dont_touch [get_cells spare_*_sdfhx1_*]
 global_connect
 check_supplies -floorplanning
 

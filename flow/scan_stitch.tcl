@@ -93,11 +93,13 @@ foreach root $roots {
       lappend chain {*}[dict get $by_gate [lindex $entry 1]]
     }
 
-    # no chain ends on a synchronizer flop
+    # no chain ends on a synchronizer flop, nor on a spare one, since a spare stays as placed and sized and could
+    # not drive the way to the scan_out pin
     set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && [regexp $::env(SCAN_SYNC_PATTERN) [lindex $chain $last 3]]} { incr last -1 }
+    while {$last >= 0 && ([regexp $::env(SCAN_SYNC_PATTERN) [lindex $chain $last 3]] ||
+                          [string match spare_* [lindex $chain $last 3]])} { incr last -1 }
     if {$last < 0} {
-      error "a scan chain of $root holds synchronizer flops only"
+      error "a scan chain of $root holds synchronizer and spare flops only"
     }
     set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 

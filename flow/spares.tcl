@@ -151,9 +151,8 @@ foreach place $places {
   incr group
 }
 
-# kept from repair and removal; the registers follow once the scan chains hold them
+# no timing path passes a spare, so repair has no cause to touch one; only the tie nets are marked, because a
+# dont_touch instance turned the placement stage's setup repair to another course (+320 um2 on the same netlist),
+# and check-spares finds any spare that a later stage resized, moved or removed
 set_dont_touch [get_nets spare_*_tie_lo]
-foreach inst [get_cells spare_*] {
-  if {![string match SDF* [get_property $inst ref_name]]} { set_dont_touch $inst }
-}
 puts [format "spares: %d groups, %d cells, %.2f um2" $group $spare_count [expr {double($spare_area) / $dbu / $dbu}]]
