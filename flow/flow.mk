@@ -104,10 +104,12 @@ check-floorplan-selftest:
 	@echo "check-floorplan-selftest: the bad floorplan was refused with every expected miss"
 
 picture: $(FLOW_DIR)/6_final.png
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	  > $(FLOW_DIR)/$*_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/$*_picture.log; exit 1; }
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/picture_marks.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_MARKS=$(FLOW_DIR)/$*_picture.marks $(OPENROAD) \
+	  -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/$*_picture.log; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	python3 flow/picture_marks.py $@ $(FLOW_DIR)/$*_picture.marks || { rm -f $@; exit 1; }
 
 # gds: a stage's DEF merged with the kit's cell layouts
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
