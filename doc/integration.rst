@@ -69,7 +69,7 @@ Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off from the routed database that the ECO stage writes, and puts it alone in ``build/views``. Logs and work files stay beside the layout, and anything else found in the folder is removed. The views of release 1.2 come from the routed database of its functional ECO: ``make eco1-views`` writes them, under the same names, to ``build/eco1/views``. Its ports, pins, outline and clock tree are those of release 1.1, so the abstract and the pin placement are unchanged.
+``make views`` builds the hand-off from the routed database that the ECO stage writes, and puts it alone in ``build/views``. Logs and work files stay beside the layout, and anything else found in the folder is removed. The views of release 1.2 are built from its release commit (section Releases of ``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,9 @@ Hand-off views
    * - derates and limits
      - ``derates_limits.rpt``
      - every derate, uncertainty and transition, capacitance and fanout limit that the constraints apply, with its source (grade or mode), the corners, and the kit's value beside each
+   * - spare cells
+     - ``portia_lsc.spares.csv``
+     - every spare cell with its instance name, cell, lower-left corner in um and group, written from the routed database (section Spare cells below)
    * - clock-tree layers
      - ``clock_tree_layers.rpt``
      - every clock-tree net from each clock port to the leaves with its wire length on each layer, trunk nets and pin access marked, and the verdict on the rule that no trunk wire lies outside M6 and M7 beyond pin access
@@ -132,5 +135,12 @@ Using the views
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
 The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +2.9 ps (release 1.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells for fixes in metal alone (Portia-LSC specification, section Spare cells). Each group holds a scan flop (SDFHx1), two AO22, two NAND2, two NOR2, three inverters and a BUFx2, and a TIELO cell whose net ``spare_NNN_tie_lo`` takes every spare input. Every register of the block has a complete group within 20 um. The list ``portia_lsc.spares.csv`` gives each spare's instance, cell, place and group, and the cells are named ``spare_NNN_<cell>_<k>``.
+
+A metal-only ECO picks the groups nearest to the logic that it changes, lifts each used input off its group's tie net and connects it to the function's nets, and connects the used outputs, all by wiring alone. A spare flop is already clocked from a leaf net of the ``pix_clk`` tree and sits in a scan chain with ``scan_en`` on SE, so a fix that uses it keeps the clock and the chain as they are and takes only its D and QN. QN keeps driving the next flop's SI as well, so the chain stays whole. The changed nets are then routed again, the GDS is merged anew, and the ECO is signed off under the block's own constraints. Unused spares keep their tie. No base layer changes, since every spare is placed, locked and powered with the layout.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.

@@ -293,6 +293,15 @@ The mesh macros (16.72 x 42 um) stand in two rows of eight. The even node-row cl
 
 Signals use M1 to M7 and the clock trunks M6 and M7. Power uses M1 and M2 rails, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 10.8 um, and a mesh of 1.7 um M8 and M9 straps every 5.4 um. Over the macros, M5 straps every 2.16 um reach their M4 supply pins. The statistics stack shares one VDD bump, so its macros also have M6 straps every 2.16 um and M7 straps every 5.4 um, joined at every crossing.
 
+Spare cells
+~~~~~~~~~~~
+
+From revision B (release 1.3) the layout carries spare cells, so that a late fix can be made by changing metal alone. They stand in groups, each enough for one small fix without new placement: one scan flop (SDFHx1), two AO22, two NAND2, two NOR2, three inverters and one BUFx2, with a TIELO cell of the group that takes every spare input. The mix follows the functional ECO of release 1.2, whose patch added 19 registers and 175 gates, about nine gates for each register. Inverters (49) and AND-OR and OR-AND cells (59) were the most common, then AND2 to AND4 (34), XOR and XNOR (10), OR2 (7), NAND2 (6), full adders (5) and NOR2 (5). An AO22 serves as a 2:1 multiplexer with one inverter on its select, and AND, OR and XOR functions are built from NAND, NOR and inverters, so one group of ten gates and a register covers such a change at the rate that it needed. A group is 4.5 um of cell width (1.22 um2), placed in two rows.
+
+The groups are placed right after global placement, where the logic is. A lattice of points, each place of the core within 14 um (Manhattan) of one, gets a group at every point that is the nearest for some register. A point inside a macro or its halo takes the mean place of its registers instead, and a point with more than twice the mean number of registers gets a second group there, since dense logic is where most fixes land. A register that is still more than 15 um from every group gets a group at its own place. With a group's own extent and legalization, every register of the layout then has a complete group within 20 um, which the project's check-spares measures on the final layout. Legalization places the spares with the other cells, after which they are locked, so no later stage moves them. No timing path passes a spare gate, so repair has no cause to touch one, and check-spares fails on any spare that a later stage resized, moved or removed. Only the tie nets are marked dont_touch, because a dont_touch instance turned the placement stage's setup repair to another course and cost 320 um2 of cell area on the same netlist.
+
+Each spare flop is clocked from the clock net of the nearest ``pix_clk`` register, which the tree builder turns into one of its leaf nets, takes ``scan_en`` on SE and its tie on D, and is stitched into the scan chains by location like any other flop, though never at a chain's end, where a spare could not drive the way to ``scan_out``. It is therefore a constrained end point under the locked constraints of both modes (its D is a constant in functional mode and its SI is timed in shift mode), it is tested by the scan shift, and its clock power is counted with the rest. The spares enter after synthesis, so neither the RTL nor the synthesized netlist holds them. With ``scan_en`` low, as both equivalence proofs hold it, a spare gate has no load and a spare flop drives only the SI pin of the next flop in its chain, which no function reads. The spares therefore add nothing to any output or register that the proofs compare, and a planted fault (a spare wired into a functional net) is found by the equivalence checker.
+
 Budgets
 -------
 
