@@ -27,7 +27,7 @@ SYNTH_SDC = constraints/$(TOP).func.sdc
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(GRADE_TCL) /opt/signoff/sdc.tcl \
 	$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_RC)
 
-.PHONY: synth eqcheck equivalence
+.PHONY: synth eqcheck equivalence eqcheck-spare-selftest
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 
@@ -70,3 +70,21 @@ sim_window_ended = grep -q '^timeout ' $(1).status && sed -e 's/\\\([.$$]\)/\1/g
 
 # the router's own commands that the layout stages call, kept apart from the stage scripts
 export ROUTE_HOOKS = tools/route_hooks.tcl
+
+# the proof on a bad input: the first spare inverter drives a functional register's D in place of its cone, and
+# the proof must find the difference, which shows that the spares, left without loads in the real netlist, do not
+# weaken it
+EQCHECK_FAULT_DIR = $(EQCHECK_DIR)/spare_fault
+
+eqcheck-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(EQCHECK_FAULT_DIR)
+	python3 scripts/spare_fault.py $(EQCHECK_NETLIST) $(EQCHECK_FAULT_DIR)/netlist.v
+	@if tclsh tools/eqcheck.tcl $(subst -netlist $(EQCHECK_NETLIST),-netlist $(EQCHECK_FAULT_DIR)/netlist.v,\
+	  $(subst -work $(EQCHECK_DIR),-work $(EQCHECK_FAULT_DIR)/work,$(EQCHECK_ARGS))) -threads $(THREADS) \
+	  -wall $(EQCHECK_WALL_S) > $(EQCHECK_FAULT_DIR)/eqcheck.log 2>&1; then \
+	  echo "eqcheck-spare-selftest: the proof passed a netlist with a spare in a functional cone"; exit 1; fi
+	@grep -i 'verdict' $(EQCHECK_FAULT_DIR)/eqcheck.log | tail -n 1
+	@grep -qi 'verdict: *not.equivalent\|verdict: *different' $(EQCHECK_FAULT_DIR)/eqcheck.log || \
+	  { tail -n 20 $(EQCHECK_FAULT_DIR)/eqcheck.log; \
+	  echo "eqcheck-spare-selftest: the proof failed, but did not find the difference"; exit 1; }
+	@echo "eqcheck-spare-selftest: the netlist with the planted spare was refused"
