@@ -314,7 +314,7 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
      - 0
      -
 
-The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n`` and wraps at 65536. Every field of a best-candidate record belongs to the frame whose number it carries: the candidate fields, rows, row_skipped, mesh_written and bypass come from the settings that this frame's start of frame took and from its own rows, for a frame of any length (revision B, release 1.3). The first frame after ``pix_rst_n`` therefore reports frame 0, and its settings are the reset values except where configuration packets accepted after the reset wrote them. A frame of one single-beat line reports rows 0 and lane 0 with score 0.
+The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n`` and wraps at 65536. Every field of a best-candidate record belongs to the frame whose number it carries: the candidate fields, rows, row_skipped, mesh_written and bypass come from the settings that this frame's start of frame took and from its own rows, for a frame of any length (revision B, release 1.3). The first frame after ``pix_rst_n`` therefore reports frame 0, and its settings are the reset values except where configuration packets accepted after the reset wrote them. A frame of one single-beat line with a block height of 2 or more reports rows 0 and lane 0 with score 0.
 
 Record order
 ~~~~~~~~~~~~
