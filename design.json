@@ -65,9 +65,9 @@
       "+test=config_mid_frame",
       "+test=extreme_values",
       "+test=backpressure",
-      "+test=mixed_random +seed=1",
-      "+test=mixed_random +seed=2",
-      "+test=bypass"
+      "+test=mixed_random +seed=1 +seeds=2",
+      "+test=bypass",
+      "+test=short_frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,6 +132,20 @@ module model_selftest;
     check(name, record.data[255:156] == '0, 1);
   endfunction
 
+  function automatic void check_outcome(portia_model model, string name, int camera, int frame, logic [1:0] outcome);
+    best_outcome_t actual;
+    checks++;
+    if (model.best_outcomes.size() == 0) begin
+      failures++;
+      $display("FAIL %s: no outcome", name);
+      return;
+    end
+    actual = model.best_outcomes.pop_front();
+    check({name, " camera"}, actual.camera, camera);
+    check({name, " frame"}, actual.frame, frame);
+    check({name, " outcome"}, actual.outcome, outcome);
+  endfunction
+
   function automatic void check_empty(portia_model model, string name);
     check({name, " output beats left"}, model.pix_out.size(), 0);
     check({name, " records left"}, model.records.size(), 0);
@@ -467,6 +481,68 @@ module model_selftest;
     check_empty(model, "bypass");
   endtask
 
+  // frames of one single-beat line, accepted in the given cycles, under a doubling mesh
+  task automatic test_short_frames();
+    portia_model model = new(2);
+
+    load_flat_mesh(model, 0, 8192);
+    send_registers(model, 0, REG_CONTROL, '{32'h1});
+    send_registers(model, 0, REG_CANDIDATE, '{32'h1234, 32'h5678, 32'h0100_0200});
+
+    model.beat(pixels(1000, 3000), pixel_user(0, 1, 1), 1, 100);
+    check_beat(model, "short frame 0 beat", 1000, 3000, 4'b1100, 1);
+    check_best(model, "short frame 0", 0, 0, 0, 0, 0, 0, 32'h1234, 32'h5678, 32'h0100_0200, 1);
+    check("short frame 0 outcome", model.best_outcomes.size(), 0);
+
+    // a CONTROL write between frames applies to the next one
+    send_registers(model, 0, REG_CONTROL, '{32'h0});
+    model.beat(pixels(1000, 3000), pixel_user(0, 1, 1), 1, 101);
+    check_beat(model, "short frame 1 beat", 2000, 6000, 4'b1100, 1);
+    check_best(model, "short frame 1", 0, 1, 0, 0, 0, 0, 32'h1234, 32'h5678, 32'h0100_0200, 0);
+    check_outcome(model, "next start 1 cycle later", 0, 0, OUTCOME_LOST);
+
+    send_flat_line(model, 0, 1, 1, 1, 7, 9);
+    model.records.delete();
+    model.pix_out.delete();
+    model.best_outcomes.delete();
+    check("untimed start leaves no outcome", model.start_cycle[0], -1);
+
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 200);
+    check("no outcome after an untimed start", model.best_outcomes.size(), 0);
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 216);
+    check_outcome(model, "next start 16 cycles later", 0, 3, OUTCOME_LOST);
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 233);
+    check_outcome(model, "next start 17 cycles later", 0, 4, OUTCOME_EITHER);
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 265);
+    check_outcome(model, "next start 32 cycles later, earlier records waiting", 0, 5, OUTCOME_EITHER);
+    model.record_left(0, 5);
+    check("records in the search", model.records_in_search[0].size(), 1);
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 297);
+    check_outcome(model, "next start 32 cycles later", 0, 6, OUTCOME_SENT);
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 328);
+    check_outcome(model, "next start 31 cycles later", 0, 7, OUTCOME_EITHER);
+    model.search_idle();
+    model.beat(pixels(1, 2), pixel_user(0, 1, 1), 1, 1000);
+    check_outcome(model, "next start after the search went idle", 0, 8, OUTCOME_SENT);
+    check("frames 3 to 9 recorded", model.records.size(), 7);
+    model.records.delete();
+    model.pix_out.delete();
+
+    // after pix_rst_n the frame is numbered 0 and takes the reset values, whatever the shadow held
+    send_registers(model, 0, REG_CONTROL, '{32'h1});
+    send_registers(model, 0, REG_CANDIDATE, '{32'h4321, 32'h8765, 32'h0200_0100});
+    model.pix_reset();
+    model.beat(pixels(1000, 3000), pixel_user(0, 1, 1), 1, 1100);
+    check_beat(model, "frame after reset beat", 2000, 6000, 4'b1100, 1);
+    check_best(model, "frame after reset", 0, 0, 0, 0, 0, 0, 0, 0, SCALE_RESET, 0);
+    check("no outcome across the reset", model.best_outcomes.size(), 0);
+    model.beat(pixels(1000, 3000), pixel_user(0, 1, 1), 1, 1101);
+    check_outcome(model, "frame after reset, next start 1 cycle later", 0, 0, OUTCOME_LOST);
+    model.pix_out.delete();
+    model.records.delete();
+    check_empty(model, "short frames");
+  endtask
+
   initial begin
     test_arithmetic();
     test_records();
@@ -476,6 +552,7 @@ module model_selftest;
     test_search();
     test_control();
     test_bypass();
+    test_short_frames();
 
     if (failures != 0)
       $fatal(1, "model self-test: %0d of %0d checks failed", failures, checks);

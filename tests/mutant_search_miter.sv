@@ -26,14 +26,16 @@ module mutant_search_miter
   input  logic [3:0][SEARCH_LANES-1:0][21:0] active_candidate_shift_v,
   input  logic [3:0][SEARCH_LANES-1:0][13:0] active_candidate_step_u,
   input  logic [3:0][SEARCH_LANES-1:0][13:0] active_candidate_step_v,
+  input  logic                               frame_load,
+  input  logic [1:0]                         frame_load_camera,
 
   input  logic [1:0]                         event_camera,
   input  logic                               event_row_end,
   input  logic                               event_row_lost,
   input  logic [4:0]                         event_row,
   input  logic                               event_frame_end,
-  input  logic [15:0]                        event_frame_number,
   input  logic                               event_frame_start,
+  input  logic [3:0][15:0]                   frame_number,
   input  logic                               sums_valid,
   input  logic [25:0]                        sums_red,
   input  logic [26:0]                        sums_green,
@@ -65,6 +67,7 @@ module mutant_search_miter
     logic [13:0] best_step_u;
     logic [13:0] best_step_v;
     logic [15:0] best_frame;
+    logic        best_lost;
   } search_outputs_t;
 
   search_outputs_t original;
@@ -127,7 +130,8 @@ module mutant_search_miter
     .best_shift_v        (original.best_shift_v),
     .best_step_u         (original.best_step_u),
     .best_step_v         (original.best_step_v),
-    .best_frame          (original.best_frame)
+    .best_frame          (original.best_frame),
+    .best_lost           (original.best_lost)
   );
 
   portia_search_mutant u_mutant (
@@ -150,7 +154,8 @@ module mutant_search_miter
     .best_shift_v        (mutant.best_shift_v),
     .best_step_u         (mutant.best_step_u),
     .best_step_v         (mutant.best_step_v),
-    .best_frame          (mutant.best_frame)
+    .best_frame          (mutant.best_frame),
+    .best_lost           (mutant.best_lost)
   );
 
   assign mismatch = original != mutant;
