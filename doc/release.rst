@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Portia-LSC is the block at commit 634a374. It adds the correction bypass, CONTROL at address 0x04 of each camera with BYPASS in bit 0, to release 1.1 as a functional ECO on release 1.1's routed database. The frozen RTL, constraints, testbench and model of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database from its own scripts. The changes to the RTL, model, testbench and tests are patches in ``eco/eco1/``, which ``make`` applies to a copy in ``build/eco1/src``. ``make signoff`` builds both releases and signs off both configurations, then ``signoff run signoff/portia_lsc_eco1.toml --release`` applies the release bars to the ECO.
+Release 1.2 of Portia-LSC is the block at commit 634a374, and it is rebuilt from that commit: from revision B on, ``main`` holds neither its patches nor its ECO's configuration, targets and CI steps. It adds the correction bypass, CONTROL at address 0x04 of each camera with BYPASS in bit 0, to release 1.1 as a functional ECO on release 1.1's routed database. The frozen RTL, constraints, testbench and model of release 1.1 stay as they are, and ``make`` still rebuilds release 1.1's database from its own scripts. The changes to the RTL, model, testbench and tests are patches in ``eco/eco1/``, which ``make`` applies to a copy in ``build/eco1/src``. At that commit ``make signoff`` builds both releases and signs off both configurations, then ``signoff run signoff/portia_lsc_eco1.toml --release`` applies the release bars to the ECO. Release 1.2 is not signed off by the specification's definition, which asks for one ``make signoff`` run in which sign-off ends SIGNOFF PASS and every project check passes: sign-off passed on both configurations, but the equivalence checker's direct proof of the ECO's final netlist ended undecided, so ``make signoff`` ended with status 2.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
