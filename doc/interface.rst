@@ -279,7 +279,7 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
      - index of the best candidate
    * - [3]
      - mesh_written
-     - the camera's mesh was written while the frame was scored
+     - the camera's mesh was written after the frame's start of frame was accepted and before its record was formed (a write close to the next start of frame can set it in both frames)
    * - [4]
      - row_skipped
      - a block row of the frame was not scored
@@ -362,6 +362,6 @@ The statistics and the search are exact when every in-frame line is at least 32 
 - A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, and the frame's best-candidate record has row_skipped set.
 - A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
 - A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
-- A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and never a setting or number from before ``pix_rst_n``.
+- A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and a record of a frame that starts after ``pix_rst_n`` never carries a setting or number from before it.
 
 Best-candidate records are written when no row is streaming out. When several wait, the lowest camera goes first.

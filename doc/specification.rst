@@ -241,9 +241,9 @@ The input unit hands each decoded beat down the correction pipeline with a side 
 
 The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size, the candidate registers in the same widths and, from release 1.2, the active BYPASS bit. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
 
-Every best-candidate record belongs to exactly one frame of its camera (revision B, release 1.3). Its frame number is that frame's, and its lane, candidate fields, BYPASS bit, rows, row_skipped and mesh_written come from the settings that the frame's own start of frame took and from the frame's own rows. This holds for a frame of any length, a frame whose start and end of frame fall on one single-beat line included, and no record carries a setting or number from before a ``pix_rst_n``. A frame whose end of frame reaches the search before its settings are loaded keeps its end pending and gets its record after the load.
+Every best-candidate record belongs to exactly one frame of its camera (revision B, release 1.3). Its frame number is that frame's, and its lane, candidate fields, BYPASS bit, rows, row_skipped and mesh_written come from the settings that the frame's own start of frame took and from the frame's own rows. This holds for a frame of any length, a frame whose start and end of frame fall on one single-beat line included, and no record of a frame that starts after a ``pix_rst_n`` carries a setting or number from before it. A record that was already complete in the output buffer when the reset came is still sent (interface, section Resets). A frame whose end of frame reaches the search before its settings are loaded keeps its end pending and gets its record after the load.
 
-The configuration unit takes a frame's settings when its start of frame is accepted, while the search loads them about 22 cycles later, when the same beat reaches it. The search therefore counts, for each camera, the starts of frame that the configuration unit has taken and that have not yet reached the search, and loads a frame's settings only while that count is zero. A frame that cannot be loaded so would take its successor's settings, and it is replaced, unscored, when its successor's start of frame reaches the search. Such a frame gets no best-candidate record, and the lost record is counted in the dropped field of the next record that is sent. A frame gets its record when its camera's next start of frame is accepted 21 or more cycles after its own and the camera's previous record has left the search by its load, and never with 20 cycles or fewer. This needs frames of one camera that start less than 21 cycles apart, or a best-candidate record that waits behind a block row's stream-out while the next frames pass, and neither occurs with the cameras' formats. The record's frame number is taken at the load from the statistics unit's count of the camera's starts of frame, which at that point is the loaded frame's own number.
+The configuration unit takes a frame's settings when its start of frame is accepted, while the search loads them about 22 cycles later, when the same beat reaches it. The search therefore counts, for each camera, the starts of frame that the configuration unit has taken and that have not yet reached the search, and loads a frame's settings only while that count is zero. A frame that cannot be loaded so would take its successor's settings, and it is replaced, unscored, when its successor's start of frame reaches the search. Such a frame gets no best-candidate record, and the lost record is counted in the dropped field of the next record that is sent. A frame gets its record when its camera's next start of frame is accepted 21 or more cycles after its own and the camera's previous record has left the search by its load, and never with 20 cycles or fewer. This needs frames of one camera that start less than 21 cycles apart, or a previous best-candidate record of the camera that is still in the search while its next frames pass (behind a block row's stream-out, or behind the records of lower cameras), and neither occurs with the cameras' formats. The record's frame number is taken at the load from the statistics unit's count of the camera's starts of frame, which at that point is the loaded frame's own number.
 
 The search issues mesh reads with the camera, node row r and node column c of the wanted node set. The store grants a read in a cycle with no correction read and no configuration write, and returns the four class words two cycles later in search order.
 

@@ -7,7 +7,21 @@ set row_height [[$first_row getSite] getHeight]
 set site_width [[$first_row getSite] getWidth]
 lassign [$first_row getOrigin] row_x row_y
 
-# registers as global placement left them, and those of pix_clk with their clock nets
+# the region's clock of a pin: its clock net followed back through buffers, inverters and the gates inside a
+# region up to the output of the region's root gate (u_gate_*), or the port net where no root gate lies between
+proc region_clock {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match *u_gate_* [$inst getName]]} { return $net }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    set net [$input getNet]
+  }
+  return $net
+}
+
+# registers as global placement left them, and those of pix_clk with their regions' clock nets
 set registers {}
 set pix_registers {}
 foreach inst [$block getInsts] {
@@ -15,7 +29,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend registers [list [$box xCenter] [$box yCenter]]
   if {[clock_root [$inst findITerm CLK]] eq "pix_clk"} {
-    lappend pix_registers [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+    lappend pix_registers [list [$box xCenter] [$box yCenter] [region_clock [$inst findITerm CLK]]]
   }
 }
 if {[llength $pix_registers] == 0} { error "no pix_clk register found" }
@@ -87,7 +101,8 @@ foreach register [lsort -integer -index 0 $registers] {
 }
 
 # each group: SPARE_CELLS in two rows from its place, every input on the group's own tie cell, the register
-# clocked from the clock net of the nearest pix_clk register and stitched into the scan chains with the rest
+# clocked from the region clock of the nearest pix_clk register, not from the gate of one register's enable
+# inside it, and stitched into the scan chains with the rest
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} { error "no cell $name in the libraries" }
