@@ -53,3 +53,10 @@ proc repairs_keep_slack {} {
 proc repair_hold_to_margin {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# behind the tree the misses are few and small, so setup repair changes a few cells at a time and times each; its
+# full sequence rebuilt cones and buffered whole nets for 90 ends after the tree (47,070 cells resized, +2.4% area,
+# and no room left in the rows for hold repair) and for 45 ends at global route (5,536 buffers, +1.2%)
+proc repair_setup_after_tree {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
