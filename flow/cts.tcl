@@ -68,10 +68,10 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
+source $::env(ROUTE_HOOKS)
+repair_setup_after_tree $::env(SETUP_SLACK_MARGIN)
 
 # the constraints hold scan_en low, so it is lifted for hold repair to cover the shift paths too
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-source $::env(ROUTE_HOOKS)
 unset_case_analysis [get_ports scan_en]
 repair_hold_to_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 # repair against the routed wires, scan shift paths included for hold
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_setup_after_tree $::env(SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_hold_to_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

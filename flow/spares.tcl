@@ -5,7 +5,10 @@ set core [$block getCoreArea]
 set first_row [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set site_width [[$first_row getSite] getWidth]
-lassign [$first_row getOrigin] row_x row_y
+
+# the lowest row origin, since rows beside the macros start further in
+set row_x [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 0 }]]
+set row_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
 
 # the region's clock of a pin: its clock net followed back through buffers, inverters and the gates inside a
 # region up to the output of the region's root gate (u_gate_*), or the port net where no root gate lies between
