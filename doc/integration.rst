@@ -108,6 +108,9 @@ Hand-off views
    * - clock-tree layers
      - ``clock_tree_layers.rpt``
      - every clock-tree net from each clock port to the leaves with its wire length on each layer, trunk nets and pin access marked, and the verdict on the rule that no trunk wire lies outside M6 and M7 beyond pin access
+   * - spare cells
+     - ``portia_lsc.spares.csv``
+     - every spare cell for metal-only ECOs, one a line, with its cell, the lower-left corner of its placement in um and its group (columns ``instance``, ``cell``, ``x_um``, ``y_um``, ``group``)
 
 Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
 

@@ -128,7 +128,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/%.def
 	@grep '^gds' $(FLOW_DIR)/$*_gds.log
 
 # hand-off views: the routed layout and its GDS, netlist, abstract, constraints with their grade, timing models,
-# parasitics and two reports, alone in VIEWS_DIR, with their logs and work files in VIEW_WORK
+# parasitics, two reports and the spare cells, alone in VIEWS_DIR, with their logs and work files in VIEW_WORK
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_WORK ?= $(FLOW_DIR)/view_work
 VIEW_SOURCE ?= 7_eco
@@ -145,7 +145,8 @@ view_db = $(FLOW_DIR)/$(VIEW_SOURCE).odb
 view_def = $(VIEW_WORK)/$(TOP).def
 view_names = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).lef $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
   constraints/grade.tcl grade/grade.tcl $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP)_shift_$(corner).lib) derates_limits.rpt clock_tree_layers.rpt
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_shift_$(corner).lib) derates_limits.rpt clock_tree_layers.rpt \
+  $(TOP).spares.csv
 view_files = $(addprefix $(VIEWS_DIR)/,$(view_names))
 view_sdcs = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 view_libs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
@@ -198,6 +199,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEW_WORK)/views.stamp $(view_def)
 
 $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEW_WORK)/views.stamp $(view_db)
 	$(call run_view,constraints_$*,VIEW=constraints VIEW_SDC=constraints/$(TOP).$*.sdc VIEW_OUT=$@)
+
+# the spare cells for metal-only ecos, with the lower-left corner of each and its group
+$(VIEWS_DIR)/$(TOP).spares.csv: $(VIEW_WORK)/views.stamp $(view_db)
+	$(call run_view,spares,VIEW=spares VIEW_OUT=$@)
 
 $(VIEWS_DIR)/constraints/grade.tcl: constraints/grade.tcl
 	@mkdir -p $(dir $@)

@@ -42,6 +42,22 @@ switch $::env(VIEW) {
     }
     write_timing_model -corner $corner -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
   }
+  spares {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(spare_[0-9]{3})_} [$inst getName] -> group]} continue
+      set box [$inst getBBox]
+      lappend rows [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $group]
+    }
+    if {![llength $rows]} { error "no spare cell in $::env(VIEW_DB)" }
+    set channel [open $::env(VIEW_OUT) w]
+    puts $channel "instance,cell,x_um,y_um,group"
+    puts $channel [join [lsort $rows] \n]
+    close $channel
+  }
   default {
     error "unknown view $::env(VIEW)"
   }

@@ -55,42 +55,47 @@ if {[llength $unannotated]} {
 }
 
 # insertion delay and skew at the register and macro clock pins of each clock, from late rising arrivals
-# late rising arrivals at the register and at the macro clock pins of a clock
+# late rising arrivals at the register and at the macro clock pins of a clock, and the number of spare registers.
+# A spare register hangs on a leaf net and an eco can give it a function, so it counts as a register here.
 proc clock_arrivals {clock} {
   set registers {}
   set macros {}
   set unclocked {}
+  set spares 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
       lappend unclocked [get_full_name $pin]
       continue
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
     if {[string match fakeram* $master]} { lappend macros $arrival } else { lappend registers $arrival }
+    if {[string match spare_* [get_full_name $cell]]} { incr spares }
   }
   set name [get_property $clock name]
   if {[llength $unclocked]} {
     check_fail "[llength $unclocked] clock pins of $name have no rising clock arrival, for example [lrange $unclocked 0 2]"
   }
   if {![llength $registers]} { check_fail "$name reaches no register" }
-  return [list $registers $macros]
+  return [list $registers $macros $spares]
 }
 
 # insertion delay over registers and macros, skew over registers
 set misses {}
 puts "mode $mode, corner $corner, with the SDC's derates; latencies in ps"
-puts [format "%-8s %9s %7s %9s %9s %9s %9s %7s" clock registers macros reg_min reg_max macro_min insertion skew]
+puts [format "%-8s %9s %7s %7s %9s %9s %9s %9s %7s" clock registers spares macros reg_min reg_max macro_min \
+  insertion skew]
 foreach clock [all_clocks] {
   set clock_name [get_property $clock name]
-  lassign [clock_arrivals $clock] registers macros
+  lassign [clock_arrivals $clock] registers macros spares
   set register_min [tcl::mathfunc::min {*}$registers]
   set register_max [tcl::mathfunc::max {*}$registers]
   set show_macro [expr {[llength $macros] ? [format %.1f [tcl::mathfunc::min {*}$macros]] : "-"}]
   set insertion [tcl::mathfunc::max {*}$registers {*}$macros]
   set skew [expr {$register_max - $register_min}]
-  puts [format "%-8s %9d %7d %9.1f %9.1f %9s %9.1f %7.1f" $clock_name [llength $registers] [llength $macros] \
-    $register_min $register_max $show_macro $insertion $skew]
+  puts [format "%-8s %9d %7d %7d %9.1f %9.1f %9s %9.1f %7.1f" $clock_name [llength $registers] $spares \
+    [llength $macros] $register_min $register_max $show_macro $insertion $skew]
   if {$insertion > $insertion_limit} {
     lappend misses [format "clock_insertion_ps %.0f (%s %s %s)" $insertion $clock_name $corner $mode]
   }

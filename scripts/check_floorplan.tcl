@@ -408,6 +408,7 @@ result scan_enable [expr {$enable_faults == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, $enable_faults with SE not driven by scan_en"
 
 set chained 0
+set chained_spares 0
 set lengths {}
 set chain_faults {}
 for {set index 0} {$index < 8} {incr index} {
@@ -418,6 +419,7 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set net [$port getNet]
   set length 0
+  set spares 0
   set roots {}
   set last ""
   set end ""
@@ -433,6 +435,7 @@ for {set index 0} {$index < 8} {incr index} {
       break
     }
     incr length
+    if {[string match spare_* [$load getName]]} { incr spares }
     set last $load
     lappend roots [clock_root [$load findITerm CLK]]
     set net [[$load findITerm QN] getNet]
@@ -450,13 +453,15 @@ for {set index 0} {$index < 8} {incr index} {
     lappend chain_faults "chain $index ends on synchronizer flop [$last getName]"
   }
   incr chained $length
+  incr chained_spares $spares
   lappend lengths [list $index [lindex $roots 0] $length]
-  puts "note chain $index: [lindex $roots 0], $length flops"
+  puts "note chain $index: [lindex $roots 0], $length flops, $spares of them spares"
 }
 result scan_chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "8 chains from scan_in to scan_out, one clock each, none ending on a synchronizer"}]
+# spare registers are stitched with the rest, since an eco can give them a function, and are listed apart
 result scan_stitched [expr {$chained == [llength $scan_flops] && $chained > 0}] \
-  "$chained of [llength $scan_flops] scan flops on the chains"
+  "$chained of [llength $scan_flops] scan flops on the chains, $chained_spares of them spares"
 
 set spread {}
 foreach root [lsort -unique [lmap entry $lengths {lindex $entry 1}]] {

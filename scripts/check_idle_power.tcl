@@ -59,15 +59,26 @@ proc window_power {saif} {
   foreach group {Sequential Combinational Clock Macro Total} {
     if {$group ni $groups} { check_fail "the power report has no $group row" }
   }
-  return [list [expr {$cells * 1000.0}] $coverage]
+
+  # spare registers hang on leaf nets and take clock power whenever their gate is open, so the spares stay in
+  # the figure and are given apart
+  set spares 0.0
+  set scene [sta::cmd_scene]
+  foreach cell [get_cells -quiet spare_*] {
+    set spares [expr {$spares + [lindex [sta::instance_power $cell $scene] 3]}]
+  }
+  return [list [expr {$cells * 1000.0}] $coverage [expr {$spares * 1000.0}]]
 }
 
 # one window a session, because activities read from a SAIF stay on pins that a later one leaves out.
 # The idle session compares with the full-load figure written before it.
 set window $::env(CHECK_WINDOW)
 read_saif -scope $::env(CHECK_SCOPE) [require_file $::env(CHECK_SAIF)]
-lassign [window_power $::env(CHECK_SAIF)] power_mw coverage
+lassign [window_power $::env(CHECK_SAIF)] power_mw coverage spare_mw
 puts [format "%s window: standard cells %.3f mW at TT, macros left out, %.1f%% of pins annotated" $window $power_mw $coverage]
+set spare_registers [lsearch -all -glob [lmap cell [all_registers -cells] {get_full_name $cell}] spare_*]
+puts [format "%s window: spare cells %.3f mW of it (%d cells, %d registers)" $window $spare_mw \
+  [llength [get_cells -quiet spare_*]] [llength $spare_registers]]
 set figure [open $::env(CHECK_FIGURE) w]
 puts $figure [format %.6f $power_mw]
 close $figure

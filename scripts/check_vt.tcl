@@ -14,6 +14,7 @@ set channel [open $netlist]
 set state top
 set line_number 0
 set modules 0
+set spares 0
 array set count {}
 while {[gets $channel line] >= 0} {
   incr line_number
@@ -43,6 +44,7 @@ while {[gets $channel line] >= 0} {
     continue
   } elseif {[regexp {^([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $text -> cell name]} {
     incr count($cell)
+    if {[regexp {^spare_[0-9]{3}_} $name]} { incr spares }
     set depth [expr {[regexp -all {\(} $text] - [regexp -all {\)} $text]}]
     if {$depth > 0} {
       set state instance
@@ -83,6 +85,9 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
 puts [format "%-10s %8d" macros $macros]
 puts [format "%-10s %8d" total $instances]
 puts "left out: $physical tap, fill and decap cells"
+
+# spare cells leak like any other and an eco may use them, so they stay in the counts
+puts "spare cells: $spares, counted with the rest"
 puts [format "slvt_share_pct %.2f (limit %.0f)" $share $limit]
 if {$share > $limit} {
   puts [format "MISS slvt_share %.2f%%" $share]

@@ -27,16 +27,16 @@ PHYSICAL_MODELS = $(CHECK_DIR)/models/physical.v
 GATE_MODELS = $(CELL_MODELS) $(PHYSICAL_MODELS) $(CLOCK_GATE_MODEL) $(MEMORY_MODELS)
 
 .PHONY: checks checks-selftest check-grade check-clock-layers check-clock-tree check-vt check-idle-power \
-	check-outline check-reset-x check-scan check-grade-selftest check-clock-layers-selftest \
+	check-outline check-reset-x check-scan check-spares check-grade-selftest check-clock-layers-selftest \
 	check-clock-tree-selftest check-vt-selftest check-idle-power-selftest check-outline-selftest \
-	check-reset-x-selftest check-scan-selftest
+	check-reset-x-selftest check-scan-selftest check-spares-selftest
 
 checks: check-grade check-clock-layers check-clock-tree check-vt check-idle-power check-outline check-reset-x check-scan \
-	check-views
+	check-spares check-views
 
 checks-selftest: check-grade-selftest check-clock-layers-selftest check-clock-tree-selftest check-vt-selftest \
-	check-idle-power-selftest check-outline-selftest check-reset-x-selftest check-scan-selftest check-views-selftest \
-	instance-classes-selftest repair-causes-selftest
+	check-idle-power-selftest check-outline-selftest check-reset-x-selftest check-scan-selftest check-spares-selftest \
+	check-views-selftest instance-classes-selftest repair-causes-selftest
 
 # $(call run_check,COMMAND,LOG) keeps the whole log and shows the check's own lines
 run_check = mkdir -p $(dir $(2)); status=0; $(1) > $(2) 2>&1 || status=$$?; \
@@ -112,11 +112,15 @@ check-outline-selftest:
 	$(call expect_miss,check-outline,env CHECK_DEF=tests/cases/outline_bad/layout.def \
 	  CHECK_FLOORPLAN_DEF=tests/cases/outline_bad/layout.def $(check_session) scripts/check_outline.tcl,^MISS outline_ratio)
 
-# control outputs after both resets, in four states from an unknown start
+# control outputs after both resets, in four states from an unknown start. The RTL holds no spare registers, which
+# global placement adds, and on a netlist they reach no watched output, since their D is tied low and their QN
+# feeds the scan chain alone (check-spares).
 CHECK_RTL_FILES ?= $(RTL_FILES)
 RESET_X_FILES = $(CHECK_RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
+reset_x_spares = $(if $(filter-out $(RTL_FILES),$(CHECK_RTL_FILES)),tied low and not watched,none in the RTL)
 
 check-reset-x:
+	@echo "spare registers: $(reset_x_spares)"
 	@$(call run_check,$(SIM) $(RESET_X_FILES) --top reset_x_tb --seed 1,$(CHECK_DIR)/reset_x.log)
 
 check-reset-x-selftest:
@@ -132,8 +136,9 @@ $(PHYSICAL_MODELS): $(FINAL_NETLIST)
 	@mkdir -p $(dir $@)
 	grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' $< | sort -u | awk '{print "module " $$1 ";\nendmodule"}' > $@
 
-# scan shift through every chain of the final netlist
-scan_lengths = $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' $(SCAN_CHAIN_LIST))
+# scan shift through every chain of the final netlist, with the spare registers of each chain
+scan_lengths = $$(awk '{count[$$1]++; if ($$3 ~ /^spare_[0-9]+_/) spares[$$1]++} END {for (chain in count) \
+	printf "+length%s=%d +spares%s=%d ", chain, count[chain], chain, spares[chain]}' $(SCAN_CHAIN_LIST))
 
 check-scan: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS) $(PHYSICAL_MODELS)
 	@$(call run_check,$(SIM) $(GATE_MODELS) $(FINAL_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
@@ -144,6 +149,25 @@ check-scan-selftest: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS) $(PHYSIC
 	@tclsh scripts/cut_scan_chain.tcl $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) 0 $(CHECK_DIR)/selftest/scan_cut.v
 	$(call expect_miss,check-scan,$(SIM) $(GATE_MODELS) $(CHECK_DIR)/selftest/scan_cut.v tests/scan_shift_tb.sv \
 	  --top scan_shift_tb --seed 1 $(scan_lengths),^broken chains 0\b)
+
+# spare groups: contents, tie inputs, locking, area, and the distance from every other register to a complete group
+SPARE_LIMIT_UM = 20
+spare_check = CHECK_SPARE_CELLS='$(1)' CHECK_SPARE_TIE_CELL=$(SPARE_TIE_CELL) CHECK_SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) \
+	$(check_session) scripts/check_spares.tcl
+
+check-spares: $(FINAL_DEF)
+	@$(call run_check,CHECK_DEF=$(FINAL_DEF) $(call spare_check,$(SPARE_CELLS)),$(CHECK_DIR)/spares.log)
+
+# groups of a scan flop, a NAND2 and two inverters: spare_001 lacks an inverter, spare_000 has an unlocked inverter
+# and a NAND2 input on spare_001's tie, u_far is 97 um from spare_000, and the spares are half of the cell area
+SPARE_CASE = tests/cases/spares_bad
+SPARE_CASE_CELLS = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+
+check-spares-selftest:
+	$(call expect_miss,check-spares,env CHECK_DEF=$(SPARE_CASE)/layout.def \
+	  $(call spare_check,$(SPARE_CASE_CELLS)),^MISS spare_)
+	@while read -r miss; do grep -q "^MISS $$miss" $(CHECK_DIR)/selftest/check-spares.log \
+	  || { echo "check-spares-selftest: not reported: $$miss"; exit 1; }; done < $(SPARE_CASE)/misses
 
 # standard-cell power in blanking against full load, from the workload on the final netlist
 POWER_DIR = $(CHECK_DIR)/power

@@ -97,7 +97,8 @@ set classes {
   macros "synthesis" {$synth && $kind eq "block"}
   taps "floorplan" {$kind eq "tap" && [regexp {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} $name] && $source eq "DIST"}
   placement_repair "global placement" {$kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name] && $early}
-  tie_cells "synthesis, placement" {$kind eq "tie"}
+  spares "global placement" {[regexp {^spare_[0-9]{3}_} $name]}
+  tie_cells "synthesis, placement" {$kind eq "tie" && ![string match spare_* $name]}
   limit_repair "placement to eco" {$kind in {buffer inverter} && [regexp {^load_slew[0-9]+$} $name]}
   setup_repair "placement, clock tree" {$source eq "TIMING" && !$early &&
     (($kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name]) ||
@@ -109,6 +110,7 @@ set classes {
 }
 
 array set count {}
+array set area {}
 array set resized {}
 array set class_of {}
 array set by_name {}
@@ -116,6 +118,7 @@ set unclassified {}
 set ambiguous {}
 foreach {class stage rule} $classes {
   set count($class) 0
+  set area($class) 0.0
   set resized($class) 0
 }
 foreach inst [$block getInsts] {
@@ -141,6 +144,8 @@ foreach inst [$block getInsts] {
   set class [lindex $found 0]
   set class_of($name) $class
   incr count($class)
+  set master [$inst getMaster]
+  set area($class) [expr {$area($class) + double([$master getWidth]) * [$master getHeight]}]
 
   # flops became their scan twins at the floorplan, which is no resizing
   if {$synth} {
@@ -344,12 +349,17 @@ foreach link $links {
 
 set lines {}
 lappend lines "instance classes of [file tail $::env(CHECK_DEF)]"
-lappend lines [format "%-18s %9s %7s %10s %11s %8s  %s" class instances share scan_path scan_enable resized added_by]
+lappend lines [format "%-18s %9s %7s %10s %10s %11s %8s  %s" class instances share area_um2 scan_path scan_enable \
+  resized added_by]
+set dbu [$block getDbUnitsPerMicron]
+set total_area 0.0
 foreach {class stage rule} $classes {
-  lappend lines [format "%-18s %9d %6.2f%% %10d %11d %8d  %s" $class $count($class) \
-    [expr {100.0 * $count($class) / $total}] $scan_count($class) $enable_count($class) $resized($class) $stage]
+  lappend lines [format "%-18s %9d %6.2f%% %10.2f %10d %11d %8d  %s" $class $count($class) \
+    [expr {100.0 * $count($class) / $total}] [expr {$area($class) / $dbu / $dbu}] $scan_count($class) \
+    $enable_count($class) $resized($class) $stage]
+  set total_area [expr {$total_area + $area($class)}]
 }
-lappend lines [format "%-18s %9d" total $total]
+lappend lines [format "%-18s %9d %7s %10.2f" total $total "" [expr {$total_area / $dbu / $dbu}]]
 lappend lines "database_instances $instances"
 lappend lines "instances_without_fill [expr {$total - $count(fill_decap)}]"
 lappend lines "synthesized [array size synthesized] kept [expr {[array size synthesized] - $removed}] removed $removed"

@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
   set kind [cell_kind [$inst getMaster]]
   switch $part {
     placement {
-      if {[dict exists $synthesized $name] || $kind eq "tap"} continue
+      if {[dict exists $synthesized $name] || $kind eq "tap" || [regexp {^spare_[0-9]{3}_} $name]} continue
       if {![regexp {^rebuffer[0-9]+$} $name] || $kind ni {buffer inverter}} {
         check_fail "global placement added $name ([[$inst getMaster] getName]), which is no repair buffer"
       }

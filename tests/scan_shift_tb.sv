@@ -48,6 +48,7 @@ module scan_shift_tb;
   );
 
   int length [CHAINS];
+  int spares [CHAINS];
   bit sent [CHAINS][$];
 
   initial begin
@@ -64,6 +65,9 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
         $fatal(1, "no length for scan chain %0d", chain);
       end
+      // spare registers shift like every other flop and are counted in the length, and listed apart because
+      // an eco can give them a function
+      if (!$value$plusargs($sformatf("spares%0d=%%d", chain), spares[chain])) spares[chain] = 0;
       longest = (length[chain] > longest) ? length[chain] : longest;
       compared[chain] = 0;
       wrong[chain] = 0;
@@ -95,10 +99,10 @@ module scan_shift_tb;
     end
 
     broken_list = "";
-    $display("chain  length  inverted  compared  wrong  unknown  first_wrong");
+    $display("chain  length  spares  inverted  compared  wrong  unknown  first_wrong");
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("%5d  %6d  %8s  %8d  %5d  %7d  %11d", chain, length[chain], (length[chain] % 2) ? "yes" : "no",
-               compared[chain], wrong[chain], unknown[chain], first_wrong[chain]);
+      $display("%5d  %6d  %6d  %8s  %8d  %5d  %7d  %11d", chain, length[chain], spares[chain],
+               (length[chain] % 2) ? "yes" : "no", compared[chain], wrong[chain], unknown[chain], first_wrong[chain]);
       if (wrong[chain] != 0 || compared[chain] < PATTERN_BITS)
         broken_list = {broken_list, (broken_list == "") ? "" : ",", $sformatf("%0d", chain)};
     end

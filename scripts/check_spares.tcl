@@ -1,0 +1,231 @@
+set check_name check-spares
+source scripts/check_kit.tcl
+
+set share_limit_pct 2.0
+set distance_limit_um $::env(CHECK_SPARE_LIMIT_UM)
+
+# the timer's register list takes every flop and latch that the Liberty describes, whatever its name
+read_kit_lefs
+read_kit_liberty TT
+read_def [require_file $::env(CHECK_DEF)]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain {name} { string map {\\ {}} $name }
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc um {value} { format %.2f [expr {double($value) / $::dbu}] }
+
+set misses [dict create]
+proc miss {item text} { dict lappend ::misses $item $text }
+
+# contents of a group, named as flow/spares.tcl names them
+set contents [dict create]
+set kind_count [dict create]
+foreach master $::env(CHECK_SPARE_CELLS) {
+  set kind [string tolower [lindex [split $master _] 0]]
+  dict incr kind_count $kind
+  dict set contents ${kind}_[expr {[dict get $kind_count $kind] - 1}] $master
+}
+set tie_master $::env(CHECK_SPARE_TIE_CELL)
+if {[dict size $contents] == 0} { check_fail "no spare cells given" }
+
+# spares by group
+set groups [dict create]
+set spares {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {![string match spare_* $name]} continue
+  lappend spares $inst
+  if {![regexp {^spare_([0-9]{3})_(.+)$} $name -> number part]} {
+    miss spare_name "$name names no group"
+    continue
+  }
+  dict set groups $number $part $inst
+}
+
+# groups are numbered from 000 without gaps, so a number that holds no cell is a group removed whole
+set last -1
+foreach number [dict keys $groups] { set last [expr {max($last, [scan $number %d])}] }
+set complete {}
+for {set index 0} {$index <= $last} {incr index} {
+  set number [format %03d $index]
+  set members [expr {[dict exists $groups $number] ? [dict get $groups $number] : {}}]
+  set missing {}
+  set faults {}
+  dict for {part master} [dict merge $contents [list tie $tie_master]] {
+    if {![dict exists $members $part]} {
+      lappend missing spare_${number}_$part
+    } elseif {[[[dict get $members $part] getMaster] getName] ne $master} {
+      lappend faults "spare_${number}_$part is [[[dict get $members $part] getMaster] getName], not $master"
+    }
+  }
+  set extra [lmap part [dict keys $members] {
+    expr {[dict exists $contents $part] || $part eq "tie" ? [continue] : "spare_${number}_$part"}
+  }]
+  if {[llength $missing]} { set faults [linsert $faults 0 "missing [join $missing {, }]"] }
+  if {[llength $faults]} {
+    miss spare_group "spare_$number incomplete: [join $faults {, }]"
+  } else {
+    lappend complete $number
+  }
+  if {[llength $extra]} { miss spare_group "spare_$number holds cells of no spare kind: $extra" }
+}
+
+# back through buffers to the port or output pin that drives a net, as a name and the driving instance
+proc source_of {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] NULL] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {undriven NULL} }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list "[plain [$inst getName]]/[[$driver getMTerm] getName]" $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {open NULL}
+}
+
+# inputs: every pin on the group's own tie net, but for the scan flop's clock, scan enable and scan input
+foreach number [lsort [dict keys $groups]] {
+  set tie_net [$block findNet spare_${number}_tie_lo]
+  set tie_driver [expr {$tie_net eq "NULL" ? "NULL" : [$tie_net getFirstOutput]}]
+  if {$tie_driver eq "NULL" || [plain [[$tie_driver getInst] getName]] ne "spare_${number}_tie"} {
+    miss spare_tie "spare_${number}_tie_lo is not driven by spare_${number}_tie"
+  }
+  dict for {part inst} [dict get $groups $number] {
+    if {$part eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "open" : [plain [$net getName]]}]
+      set where "[plain [$inst getName]]/$pin on $net_name"
+      set scan [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
+
+      # the scan flop joins the clock tree and the chains, so that it can take a function at an eco
+      if {$scan && $pin eq "CLK"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          miss spare_input "$where, which no clock buffer drives"
+        }
+      } elseif {$scan && $pin eq "SE"} {
+        set source [lindex [source_of $net] 0]
+        if {$source ne "scan_en"} { miss spare_input "$where, from $source, not scan_en" }
+      } elseif {$scan && $pin eq "SI"} {
+        lassign [source_of $net] source driver
+        if {![string match scan_in* $source] && ($driver eq "NULL" || [[$driver getMaster] findMTerm SI] eq "NULL")} {
+          miss spare_input "$where, from $source, which is no scan flop or scan input"
+        }
+      } elseif {$net eq "NULL" || $net ne $tie_net} {
+        miss spare_input "$where, not spare_${number}_tie_lo"
+      }
+    }
+  }
+}
+
+# placement
+foreach inst $spares {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    miss spare_locked "[plain [$inst getName]] is [$inst getPlacementStatus]"
+  }
+}
+
+# area against the standard cells, spares included, without fill, decap and taps
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+if {$share > $share_limit_pct} { miss spare_share [format "%.2f%% of the standard-cell area" $share] }
+
+# each complete group's extent as the bounds of x + y and x - y over its cell centres, which give the largest
+# Manhattan distance from any point at once; the tie cell is left out, since an eco takes no function from it
+set extents {}
+foreach number $complete {
+  set sums {}
+  set differences {}
+  dict for {part inst} [dict get $groups $number] {
+    if {$part eq "tie"} continue
+    lassign [centre $inst] x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  lappend extents [list $number [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+
+# every register but the spares: flops and latches, macros and clock gates left out
+set latch_cells [dict create]
+foreach cell [all_registers -cells -level_sensitive] { dict set latch_cells [get_full_name $cell] 1 }
+set registers 0
+set latches 0
+set spare_registers 0
+set worst [list -1 "" ""]
+set far {}
+set limit [expr {$distance_limit_um * $dbu}]
+foreach cell [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [plain [$inst getName]]]} {
+    incr spare_registers
+    continue
+  }
+  incr registers
+  if {[dict exists $latch_cells [get_full_name $cell]]} { incr latches }
+  lassign [centre $inst] x y
+  set sum [expr {$x + $y}]
+  set difference [expr {$x - $y}]
+  set nearest ""
+  foreach extent $extents {
+    lassign $extent number sum_low sum_high difference_low difference_high
+    set distance [expr {max($sum - $sum_low, $sum_high - $sum,
+      $difference - $difference_low, $difference_high - $difference)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance spare_$number] }
+  }
+  set name [plain [$inst getName]]
+  if {$nearest eq ""} {
+    miss spare_distance "$name: no complete group"
+    continue
+  }
+  lassign $nearest distance group
+  if {$distance > [lindex $worst 0]} { set worst [list $distance $name $group] }
+  if {$distance > $limit} { lappend far [list $distance $name $group] }
+}
+foreach entry [lsort -real -decreasing -index 0 $far] {
+  lassign $entry distance name group
+  miss spare_distance "$name [um $distance] um from $group, the nearest complete group"
+}
+
+puts "spare groups [expr {$last + 1}], complete [llength $complete]"
+puts "spare cells [llength $spares], spare registers $spare_registers"
+puts [format "spare_area_um2 %.2f of %.2f um2 of standard cells (fill, decap and taps left out, spares counted)" \
+  [expr {$spare_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]
+puts [format "spare_share_pct %.2f (limit %.0f)" $share $share_limit_pct]
+puts "registers $registers besides the spares, [expr {$registers - $latches}] flops and $latches latches"
+if {[lindex $worst 0] >= 0} {
+  lassign $worst distance name group
+  puts "spare_distance_um [um $distance] (limit [format %.0f $distance_limit_um]) from $name to $group"
+}
+puts "registers beyond the limit [llength $far]"
+
+foreach item [dict keys $misses] {
+  set texts [dict get $misses $item]
+  foreach text [lrange $texts 0 19] { puts "MISS $item $text" }
+  if {[llength $texts] > 20} { puts "MISS $item and [expr {[llength $texts] - 20}] more" }
+}
+if {[dict size $misses]} { exit 1 }
+puts "check-spares: [llength $complete] complete groups, every register within $distance_limit_um um of one"
