@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Address 0x04 had no register in release 1.1, and the release 1.1 testbench writes each camera's whole register image from 0x00 with a random word at 0x04 to 0x0F, as a host may. With CONTROL in place, every such word with bit 0 set bypasses the camera's next frame. The release 1.1 testbench run unchanged on the patched RTL fails ``node_boundary`` with 2,717 errors (first at cycle 6,759, 3fff3fff where 3fff0400 is expected) and ``config_mid_frame`` with 6,533.
      - medium
      - The address is given by the change, so the RTL stays as planned. The interface document states that a packet which spans 0x04 must carry the intended CONTROL word, and the patched testbench writes a chosen CONTROL word there. The failure of the unchanged release 1.1 testbench on the patched RTL and on the ECO's netlist is listed as an open item.
-     - the patched testbench's runs; the release 1.1 testbench on the patched RTL (open item)
+     - the patched testbench's runs; the release 1.1 testbench on the patched RTL (open item). In revision B the change is part of the sources and the block's testbench writes a chosen CONTROL word; the release 1.1 testbench is retired with release 1.1, and the open item closes with it
    * - DR-24
      - The plan changed the RTL alone. The release 1.1 testbench rejects a best-candidate record with any of bits [15:10] set, the model has no register at 0x04 and predicts corrected pixels and the mesh reference for a bypassed frame, and the model self-test expects nothing at address 4. Bypassed pixels, the unit reference and bit [10] would go unchecked.
      - medium
@@ -140,5 +140,25 @@ The plan was reviewed against the requirements before any design work, by readin
    * - DR-26
      - Found by a second reading of the change: a frame whose start and end of frame fall on one single-beat line gets its best-candidate record before the search has loaded that frame's settings. After ``pix_rst_n`` the record carries the settings from before the reset (bit [10] set where 0 is due, frame 2 instead of 0). Release 1.1 gives the same wrong frame number and score.
      - low
-     - No change in release 1.2, since the behaviour predates the ECO and frames of one beat do not occur in the cameras' formats. Listed as an open item.
-     - none (open item)
+     - No change in release 1.2. Fixed in revision B: the search counts the starts of frame that the configuration unit has taken and that have not reached it, loads a frame's settings only while that count is zero, takes the record's frame number at the load, and gives a frame that cannot be loaded so no record, counting it as dropped (specification, section Search). A frame gets its record when its camera's next start of frame comes 21 or more cycles after its own.
+     - run ``short_frames`` on the RTL and both netlists; the review's cycle sweep of 15 to 26 cycles
+   * - DR-27
+     - A mesh write accepted 1 to 20 cycles after a camera's start of frame set mesh_written, and the search's load of the frame's settings about 22 cycles after the start cleared it again. A frame of block height 1 whose row 0 was corrected with the old node and scored over the new one reported mesh_written 0. Release 1.2 behaves the same.
+     - low
+     - A per-camera flag, restarted when the configuration unit takes the camera's start of frame, carries such writes into the load. The interface states the window of mesh_written.
+     - run ``config_mid_frame`` (writes 1, 2, 3, 5, 10 and 19 cycles into a frame; every offset failed before the fix)
+   * - DR-28
+     - The specification named only frames under 21 cycles apart and a record behind a block row's stream-out as causes of a lost record. Cameras 0 to 2 each send a single-beat frame, then camera 3 sends frames exactly 21 cycles apart: camera 3's first record leaves the search only after the three lower cameras' records, so its second frame cannot be loaded in time and is lost, with dropped 1 in the next record.
+     - low
+     - The specification names a record that waits behind the records of lower cameras as a cause too. The design is unchanged, since the main rule (21 cycles apart and the previous record gone) still holds.
+     - run ``short_frames`` (camera 3's frames behind the lower cameras)
+   * - DR-29
+     - The specification and the interface said that no record carries a setting or number from before ``pix_rst_n``, while the interface's section Resets sends a record that is complete in the output buffer when the reset comes. With ``m_stat_tready`` low, camera 0's frame 3 record waits in the buffer through a 30-cycle reset and leaves after it.
+     - low
+     - Both documents say that no record of a frame that starts after the reset carries anything from before it.
+     - run ``short_frames`` (a record held through ``pix_rst_n``, then frame 0 with reset values)
+   * - DR-30
+     - Found while making the change: ``stat_frame_end`` was also set on a start of frame that ended an open frame, so a single-beat frame that followed an open frame brought two ends in one beat, one record was lost and it was not counted.
+     - low
+     - ``stat_frame_end`` marks only a frame's own last beat, and the search closes a frame that a start of frame ends.
+     - a simulation of the case while the change was made; the model expects both records. No testbench run is shown to hold a single-beat frame whose start ends an open frame of the same camera (open item)
