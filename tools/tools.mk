@@ -27,7 +27,7 @@ SYNTH_SDC = constraints/$(TOP).func.sdc
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(GRADE_TCL) /opt/signoff/sdc.tcl \
 	$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_RC)
 
-.PHONY: synth eqcheck equivalence eqcheck-spare-selftest
+.PHONY: synth eqcheck equivalence equivalence-final eqcheck-spare-selftest
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 
@@ -88,3 +88,7 @@ eqcheck-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  { tail -n 20 $(EQCHECK_FAULT_DIR)/eqcheck.log; \
 	  echo "eqcheck-spare-selftest: the proof failed, but did not find the difference"; exit 1; }
 	@echo "eqcheck-spare-selftest: the netlist with the planted spare was refused"
+
+# the final netlist of the layout, spare cells included, proved equal to the RTL directly
+equivalence-final: $(FLOW_DIR)/7_eco.v
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
