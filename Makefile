@@ -37,11 +37,12 @@ early: $(FLOW_DIR)/3_place.def
 model-selftest:
 	$(SIM) rtl/portia_pkg.sv model/portia_model_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1
 
-# the whole sign-off: every check of the command on the final layout, then the project's own checks
+# the whole sign-off: every check of the command on the final layout, then the project's own checks and the
+# equivalence proof of the final netlist against the RTL
 signoff: eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks equivalence-final || status=1; \
 	exit $$status
 
 ci:
