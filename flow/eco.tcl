@@ -29,13 +29,18 @@ source $::env(ROUTE_HOOKS)
 
 # every cell as it stands, to find the new, resized and moved ones once the repairs are done
 set started 0
+proc snapshot {} {
+  array unset ::before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
 proc start_eco {} {
   if {$::started} return
   set ::started 1
   remove_fillers
-  foreach inst [[ord::get_db_block] getInsts] {
-    set ::before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  snapshot
   global_route -start_incremental
 }
 
@@ -118,14 +123,14 @@ if {$started && [limit_violations] > 0} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-set edits {}
-if {$started} {
-
-  # only new and resized cells are legalized; the rest are locked where they stand
+# new and changed cells are legalized with the rest locked where they stand, and every net on them is routed
+# again; the changed cells are returned
+proc route_changes {} {
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+    if {[info exists ::before($name)] && [lindex $::before($name) 0] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -136,12 +141,12 @@ if {$started} {
     $inst setPlacementStatus PLACED
   }
 
-  # every net on a changed cell is routed again
+  set edits {}
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] &&
-        $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {[info exists ::before($name)] &&
+        $::before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     lappend edits $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -158,6 +163,27 @@ if {$started} {
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) -verbose 1
   filler_placement $::env(FILL_CELLS)
+  return $edits
+}
+
+set edits {}
+if {$started} {
+  set edits [route_changes]
+
+  # a rerouted net can come out over its limit where the estimate held it under (a hold buffer's 32 um wire to a
+  # macro pin read 81 ps against 80), so the routed layout is extracted and any such net gets one more round
+  extracted_parasitics 7_eco_routed
+  set routed_limits [limit_violations]
+  puts "limit violations on the routed wires: $routed_limits"
+  if {$routed_limits > 0} {
+    remove_fillers
+    snapshot
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    set edits [lsort -unique [concat $edits [route_changes]]]
+  }
 }
 
 global_connect
