@@ -89,6 +89,8 @@ eqcheck-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  echo "eqcheck-spare-selftest: the proof failed, but did not find the difference"; exit 1; }
 	@echo "eqcheck-spare-selftest: the netlist with the planted spare was refused"
 
-# the final netlist of the layout, spare cells included, proved equal to the RTL directly
-equivalence-final: $(FLOW_DIR)/7_eco.v
+# the final netlist of the layout, spare cells included, proved equal to the RTL directly; the layout's folder is
+# set by the flow's make include, which comes after this one, so it is read in the recipe
+equivalence-final:
+	@test -f $(FLOW_DIR)/7_eco.v || { echo "equivalence-final: $(FLOW_DIR)/7_eco.v is missing"; exit 1; }
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
