@@ -71,14 +71,20 @@ proc signal_input {inst} {
   return NULL
 }
 
-# a port buffer carries the port's name, with its bus brackets as underscores, and sits on the port's net
+# a port buffer carries the port's name, with its bus brackets as underscores, and sits on the port's net, or behind
+# hold buffers that a later repair put between the port and it
 proc port_buffer {inst name} {
   if {![regexp {^(.+)_buffer[0-9]*$} $name -> base]} { return 0 }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
-      if {[string map {[ _ ] _} [$bterm getName]] eq $base} { return 1 }
+    for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+      foreach bterm [$net getBTerms] {
+        if {[string map {[ _ ] _} [$bterm getName]] eq $base} { return 1 }
+      }
+      if {![$iterm isInputSignal]} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^hold[0-9]+$} [[$driver getInst] getName]]} break
+      set net [[signal_input [$driver getInst]] getNet]
     }
   }
   return 0
