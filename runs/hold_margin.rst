@@ -336,3 +336,5 @@ From these figures the layout stages' margin was set to 6 ps, one picosecond ove
 On this layout the differences are wider than on release 1.0. The clock tree stage's worst (-8.16 ps, at a scan input of the FIFO's word registers) exceeds the 6 ps margin, but global route repairs again, and its worst (-5.87 ps, ``u_search.read_data[116]``) stays inside it. The ECO's extraction read at most 3.56 ps above sign-off, inside its 5 ps. Sign-off's worst hold slack at FF is +2.9 ps (``u_stat_out.g_word[6].fifo_data[41]``), against +8.2 ps in release 1.0, and 2,165 hold buffers stand in the layout against 3,700. The margins hold with about 0.1 ps to spare at global route, so a change that widens the differences again needs this measurement repeated.
 
 On the layout of release 1.2, a functional ECO on that of release 1.1 (``runs/eco1.rst``), ``make eco1-hold-correlation`` read the eco's own extraction at most 3.60 ps above sign-off (run signoff-6), inside the ECO stage's 5 ps, and the global-route difference unchanged at 5.87 ps, since no stage before the ECO was run again. Sign-off's worst hold slack at FF is +2.85 ps, with 2,169 hold buffers in the layout.
+
+On the layout of revision B (run revb-4, release 1.3), which was rebuilt from synthesis with the spare cells, ``make hold-correlation`` with sign-off's FF parasitics of run signoff-9 read the ECO's own extraction at most 3.64 ps above sign-off, inside the ECO stage's 5 ps, the global-route estimate at most 6.84 ps above it (0.84 ps beyond the 6 ps margin, at a mesh macro's address pin) and the clock-tree estimate at most 9.06 ps (at a spare flop's scan input). Sign-off's worst hold slack at FF is +3.7 ps with 1,839 hold buffers in the layout. The ECO stage's repair, the last one, covers the wider global-route difference, and the margins were left as they are (``runs/revision_b.rst``).

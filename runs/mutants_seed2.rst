@@ -57,3 +57,11 @@ The proof took 5 to 12 minutes on one core, and ``make mutant-proofs`` at commit
 After the changes every run passes (15 of 15 bench items, 11 runs, 2.7 s of simulation), and coverage is 99.78% of lines (906 of 908) and 99.74% of branches (380 of 381).
 
 The sign-off still lists mutant 96 as a survivor, since its own proof of about a minute stays undecided; the bars of 26 of 30 and 14 of 20 are met either way. The proof starts from all registers at zero, as the sign-off's own proofs do, and holds ``scan_en`` low. With the new checks every run also passes on the synthesized and the final netlist from four starts each (sign-off's gatesim, 22 of 22 items), and the default draw is caught whole (30 of 30 and 20 of 20).
+
+On the RTL of revision B (release 1.3), at commit ab44884, the draw with ``--seed 2`` caught 30 of 30 mutants and 19 of 20 control mutants, with three others proved equivalent and one set aside by rule. The one survivor is again the inverted ``granted`` of ``rtl/portia_search_gain.sv`` in the logic of ``flight_column_odd`` (number 96 of this draw), and ``make mutant-proofs`` proved it to change no output of the search unit in 6.5 minutes, while ``make mutant-proofs-selftest`` saw both bad mutants refused::
+
+    PROVED mutant 97 of the draw with seed 2 changes no output of the search unit
+    mutant-proofs-110-selftest: the bad input was refused: FAIL mutant 110 of the draw with seed 2: an output or a lemma differs
+    mutant-proofs-column-selftest: the bad input was refused: FAIL mutant 97 with the node column inverted instead: the invariants do not hold, first in cycle 18
+
+The proof's case file keeps the mutant's number in release 1.1's draw (97); its replace text is the same line.

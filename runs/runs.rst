@@ -349,3 +349,66 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,001 (1.1), 10,022 (1.2)
      - release.rst
+   * - revb-1
+     - ECO (7_eco), revision B with spare flops on their nearest register's clock net
+     - +6.5 (eco extraction)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,083
+     - revision_b.rst
+   * - signoff-7
+     - whole sign-off of revb-1
+     - +15.4 (func SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 10,083
+     - revision_b.rst (equiv failed: 33 spare flops undecided)
+   * - revb-2
+     - ECO (7_eco), spare flops on their region's clock, full setup repair behind the tree
+     - +15.0 (eco extraction)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,657
+     - revision_b.rst (over the 10,465 um2 goal)
+   * - revb-3
+     - ECO (7_eco), setup repair in small steps behind the tree, spare groups from the lowest row origin
+     - +10.4 (eco extraction)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 10,243
+     - revision_b.rst (one slew violation after routing)
+   * - signoff-8
+     - whole sign-off of revb-3, stopped after electrical
+     - met (slack check passed)
+     - 0
+     - met
+     - 0
+     -
+     - 10,243
+     - revision_b.rst (electrical failed: 81.1 ps slew at a hold buffer)
+   * - revb-4
+     - ECO (7_eco) with a second round on the routed wires
+     - +10.4 (eco extraction)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 10,243
+     - revision_b.rst
+   * - signoff-9
+     - whole sign-off of revb-4
+     - +16.9 (func SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,243
+     - revision_b.rst (record of figures against release 1.1's failed)
