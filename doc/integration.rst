@@ -64,7 +64,7 @@ The block meets its ports with the budgets below, counted from the mean clock ar
 Scan
 ----
 
-Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
+Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. The ``pix_clk`` chains also hold the 69 spare flops (section Spare cells), whose D is tied low, so in shift mode they pass their chain's data like any other flop. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
 
 Hand-off views
 --------------
@@ -137,7 +137,7 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +2.9 ps (release 1.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +3.7 ps (release 1.3), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
 
 Spare cells
 ~~~~~~~~~~~
