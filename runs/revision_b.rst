@@ -1,7 +1,7 @@
 Revision B (release 1.3): the block rebuilt with the bypass, the DR-26 fix and spare cells
 ==========================================================================================
 
-Revision B takes release 1.2's patches into the sources, fixes DR-26 in the RTL (specification, section Search) and designs spare cells into the layout (specification, section Spare cells). The block was synthesized again and laid out by the release's flow at eight threads. The runs below led to the layout of run revb-4 at commit ab44884, which the whole sign-off run signoff-9 passed on every check but the record of figures.
+Revision B takes release 1.2's patches into the sources, fixes DR-26 in the RTL (specification, section Search) and designs spare cells into the layout (specification, section Spare cells). The block was synthesized again and laid out by the release's flow at eight threads. The runs below led to the layout of run revb-4 at commit ab44884, which the whole sign-off run signoff-9 passed on every check but the record of figures, still release 1.1's. signoff-10 on the same layout recorded revision B's figures (``--record``) and ended SIGNOFF PASS, 28 checks passed.
 
 Spare cells
 -----------
@@ -21,7 +21,7 @@ The nearest register often sat behind a clock gate of its own enable inside its 
 
 That change alone took the layout from 10,083 um2 to 10,657 um2 (revb-2). The placement stage came out 300 um2 larger, and behind the tree the setup repair rebuilt cones and buffered whole nets for 90 ends (47,070 cells resized, 13,889 buffers), after which the hold repair found the rows packed (``RSZ-9481``) and a second setup pass followed. At global route the same sequence put 5,536 buffers in for 45 ends. Behind the tree the misses are few and small, so the stages after the tree now repair setup in steps of a few cells (``tools/README.rst``). The same placement then came to 10,249 um2 after the tree and 10,277 um2 at the ECO stage.
 
-check-spares then found registers up to 52 um from a group: the group places were clamped to the first row's origin, which starts beside a macro at x = 98.55 um. They now count from the lowest row origin, and the worst distance became 15.74 um.
+check-spares, run on a trial layout, found registers up to 52 um from a group: the group places were clamped to the first row's origin, which starts beside a macro at x = 98.55 um. They now count from the lowest row origin, and the worst distance became 15.74 um.
 
 Last violation
 --------------

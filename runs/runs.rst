@@ -412,3 +412,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - revision_b.rst (record of figures against release 1.1's failed)
+   * - signoff-10
+     - whole sign-off of revb-4 with ``--record``
+     - +16.9 (func SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,243
+     - revision_b.rst
