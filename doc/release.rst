@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.3 (revision B)
+------------------------
+
+Release 1.3 of Portia-LSC is revision B of the block, at commit 4f9f76f. Release 1.2's sources are the block's own, DR-26 is fixed in the RTL, and spare cells are designed into the layout. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``. The RTL of revision B is frozen at commit beb7d61, and the outline of the first RTL freeze (commit 8545bb1) is held.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The correction bypass (CONTROL at 0x04, BYPASS in bit 0) is in the RTL, model, testbench and tests themselves. The patches in ``eco/eco1/``, the ECO's sign-off configuration with its limits, its make targets, its CI steps and the functional patch scripts are retired; release 1.2 is rebuilt from commit 634a374.
+- DR-26: every best-candidate record carries its own frame's settings, frame number and BYPASS bit, for any frame length and after ``pix_rst_n``. A frame whose settings cannot be loaded before its camera's next start of frame is taken gets no record and is counted as dropped (specification, section Search; interface, sections Best-candidate record and Operating rules). ``stat_frame_end`` marks a frame's own end only (DR-30).
+- mesh_written also counts a mesh write between a frame's start and the search's load (DR-27).
+- Spare cells: 69 groups of a scan flop, two AO22, two NAND2, two NOR2, three inverters, a buffer and a tie cell, placed after global placement where the logic is and locked, with every register within 15.74 um of a complete group (specification, section Spare cells). The project's check-spares holds them, the equivalence checker's test on a netlist with a spare wired in shows that they do not weaken the proof, and the views carry ``portia_lsc.spares.csv`` (integration notes, section Spare cells).
+- The flow: setup repair in small steps behind the clock tree, the ECO stage's limits repaired before setup and once more on the routed wires, and the layout picture with the spare groups framed (``runs/revision_b.rst``).
+- The testbench: run ``short_frames`` and new sections of ``config_mid_frame``; the two seeds of ``mixed_random`` run in one simulation, since sign-off allows twelve runs.
+- ``make signoff`` ends with ``make equivalence-final``, the equivalence checker's proof of the final netlist against the RTL.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` at 4f9f76f (run release-4)
+     - SIGNOFF PASS, 29 checks passed (the record of figures among them), frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` then passed every check, the spare cells and the timing models of both modes included, and ``make equivalence-final`` proved the final netlist equal to the RTL, so ``make signoff`` ended with status 0 after 54 minutes
+   * - ``signoff run signoff/portia_lsc.toml --release`` (run release-4)
+     - SIGNOFF PASS, 29 checks passed, the same five not applicable; exit status 0
+
+The run rebuilt the layout of run revb-4 byte for byte (``7_eco.def`` and the final netlist), so its figures equal those of signoff-9 and signoff-10 and of the README.
+
+Figures
+~~~~~~~
+
+The figures are those of the README's release 1.3 column (run signoff-9 and ``make checks`` on run revb-4), and ``runs/revision_b.rst`` sets them against release 1.2.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list. These stand open or are stated for the integration:
+
+- No testbench run is shown to hold a single-beat frame whose start of frame ends an open frame of the same camera (DR-30), and the 21-cycle boundary of the lost-record rule rests on the review's sweep, since the testbench bounds the rule by the interface's 16 and 32 cycles.
+- Spare flops are clocked from ``pix_clk`` regions; a fix that needs a ``noc_clk`` register moves a spare's clock pin in metal. A metal-only ECO must rename the spares that it uses or list them for check-spares.
+- The worst hold slack inside the block is +3.7 ps at FF (the hold margin on this layout is in ``runs/revision_b.rst``).
+- The estimates and kit limits of release 1.0 stand: black-box macros in DRC and LVS, typical-only macro views, one RC set.
+
+Views
+~~~~~
+
+The views of release 1.0 below, written by ``make views`` from revision B's routed database, with the spare-cell list ``portia_lsc.spares.csv`` beside them.
+
 Release 1.2
 -----------
 
@@ -75,7 +127,7 @@ Figures
 Open items
 ~~~~~~~~~~
 
-``tb/pending`` lists two misses. The equivalence checker proves the resynthesized netlist of the patched RTL equal to it, but ends undecided on the ECO's final netlist, whose structure is release 1.1's, so ``make signoff`` ends with status 2; sign-off's equiv proves that netlist equal to the resynthesized one, and its rtl check compares it with the patched RTL. The release 1.1 testbench, run unchanged, fails all 11 of its runs on the patched RTL and on the ECO's final netlist, because it writes a random word at 0x04 (design review DR-23).
+At commit 634a374 ``tb/pending`` lists two misses. The equivalence checker proves the resynthesized netlist of the patched RTL equal to it, but ends undecided on the ECO's final netlist, whose structure is release 1.1's, so ``make signoff`` ends with status 2; sign-off's equiv proves that netlist equal to the resynthesized one, and its rtl check compares it with the patched RTL. The release 1.1 testbench, run unchanged, fails all 11 of its runs on the patched RTL and on the ECO's final netlist, because it writes a random word at 0x04 (design review DR-23).
 
 These stand open or are stated for the integration:
 

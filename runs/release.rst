@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 1.3 (run release-4)
+---------------------------
+
+The release run release-4 started from a clean clone of commit 4f9f76f, with an empty build folder and an empty HOME, and ran ``make signoff`` at eight threads (54 minutes): synthesis, the layout stages with the spare cells to the ECO stage, the hand-off views, the whole sign-off, ``make checks`` and ``make equivalence-final``. Its ``7_eco.def`` and final netlist are the files of run revb-4, byte for byte, and its spare-cell list, abstract and timing models equal those of revb-4's views. When the whole sign-off had ended, ``signoff run signoff/portia_lsc.toml --release`` ran on the same build in ``build/signoff/release`` (21 minutes), beside the checks.
+
+The whole sign-off of ``make signoff``, with the record of figures that signoff-10 wrote::
+
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  electrical   13 of 13 items passed, 192 s
+    PASS  slack        36 of 36 items passed, 198 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  drc          3 of 3 items passed, 1116 s
+    PASS  mutants      2 of 2 items passed, 1145 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks and the equivalence proof that followed::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 8.23 (limit 28)
+    full load 16.242 mW, idle 0.786 mW, idle_power_pct 4.8 (limit 15)
+    SCAN SHIFT PASS
+    check-spares: 69 complete groups, every register within 20 um of one
+    check-timing-model: portia_lsc_shift_ff.lib within 5 ps of flat timing at shift FF
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    eqcheck: equivalent (build/flow/7_eco.v)
+    make_signoff_rc=0
+
+The release bars::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+
+Nothing was pending and nothing failed. The figures equal those of signoff-9 and signoff-10 and of the README (``runs/revision_b.rst``). The fakeram macros stay black boxes in DRC and LVS, and their timing and power rest on typical-only views and the specification's estimates. The views that ``make signoff`` wrote to ``build/views`` (bytes and file)::
+
+    140522967 portia_lsc.odb
+     73655845 portia_lsc.def
+     82229740 portia_lsc.gds
+      7958705 portia_lsc.v
+        32293 portia_lsc.lef
+        51951 portia_lsc.spares.csv
+       366761 portia_lsc.func.sdc
+        75942 portia_lsc.shift.sdc
+       454781 portia_lsc_ss.lib
+       476326 portia_lsc_tt.lib
+       463131 portia_lsc_ff.lib
+       442384 portia_lsc_shift_ss.lib
+       463967 portia_lsc_shift_tt.lib
+       451230 portia_lsc_shift_ff.lib
+     66753379 portia_lsc_ss.spef
+     66753284 portia_lsc_tt.spef
+     66753225 portia_lsc_ff.spef
+         2147 derates_limits.rpt
+       302495 clock_tree_layers.rpt
+
+Two earlier attempts were stopped: one at commit ab44884, whose ``make equivalence-final`` rule expanded the layout's folder before the flow's include had set it and would have ended ``make signoff`` with status 2, and one at commit c1c08a6, whose record check would have compared revision B's figures with release 1.1's, since ``--record`` had not yet run.
+
 Release 1.2 (run release-3)
 ---------------------------
 

@@ -421,3 +421,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - revision_b.rst
+   * - release-4
+     - whole sign-off from a clean clone of 4f9f76f, the project's checks, and the release bars
+     - +16.9 (func SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,243
+     - release.rst
