@@ -134,7 +134,7 @@ Release 1.2's layout is release 1.1's with the ECO's 252 cells added and 67 remo
 Worst setup path
 ----------------
 
-The path from ``u_stats.ratio_5`` to ``square_low_6`` was the worst of every release since 1.0, at +10 to +12 ps. In revision B it is the fourth worst, at +23.8 ps (``u_stats.ratio_5[1]`` to ``square_low_6[22]``). The worst is now the rounding step of correction lane 1, from ``g_lane[1].u_lane.product_high_9[4]`` to ``rounded_10[17]`` at +16.9 ps, followed by the same start to ``rounded_10[15]`` (+22.0 ps) and lane 1's multiply from ``pixel_8[9]`` to ``product_high_9[22]`` (+23.3 ps). The rounding path runs through eight full-adder carries of the product's high half and then the clip compare (OR3, AND3, AND2, OR4, NOR2, XNOR2), 824 ps from the launch clock's edge against a 909 ps period, and the capture flop's leaf is reached 60 ps before the launch flop's (253 against 313 ps of insertion), which the path's common clock pessimism (33 ps) only partly gives back. Both correction lanes and the statistics ratio are paths of about the same depth, so which of them leads follows from the repair's course and the placement, not from the RTL: the spare groups and the other order of repair moved the statistics path 12 ps up and lane 1's rounding down to the front. Moving the lead for good would take a pipeline stage in the rounding or the square, which the fixed 12-cycle latency leaves no room for in the correction lanes, or a carry-select form of the product's upper half.
+The path from ``u_stats.ratio_5`` to ``square_low_6`` was the worst of every release since 1.0, at +10 to +12 ps. In revision B it is the fourth worst, at +23.8 ps (``u_stats.ratio_5[1]`` to ``square_low_6[22]``). The worst is now the rounding step of correction lane 1, from ``g_lane[1].u_lane.product_high_9[4]`` to ``rounded_10[17]`` at +16.9 ps, followed by the same start to ``rounded_10[15]`` (+22.0 ps) and lane 1's multiply from ``pixel_8[9]`` to ``product_high_9[22]`` (+23.3 ps). The rounding path runs through the full-adder carries of the product's high half and then the clip compare (OR3, AND3, AND2, OR4, NOR2, XNOR2), 824 ps from the launch clock's edge against a 909 ps period, and the capture flop's leaf is reached 60 ps before the launch flop's (253 against 313 ps of insertion), which the path's common clock pessimism (33 ps) only partly gives back. Both correction lanes and the statistics ratio are paths of about the same depth, so which of them leads follows from the repair's course and the placement, not from the RTL: the spare groups and the other order of repair moved the statistics path 12 ps up and lane 1's rounding down to the front. Moving the lead for good would take a pipeline stage in the rounding or the square, which the fixed 12-cycle latency leaves no room for in the correction lanes, or a carry-select form of the product's upper half.
 
 Hold margin
 -----------
