@@ -189,7 +189,7 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
    * - 0x04
      - CONTROL
      - 0x00000000
-     - [0] BYPASS: in-frame pixels of the camera leave with unit gain, and the search scores with unit gain as the reference; [31:1] ignored (added in release 1.2)
+     - [0] BYPASS: in-frame pixels of the camera leave with unit gain, and the search scores with unit gain as the reference (added in release 1.2); [1] STATS_OFF: the camera's block records are not sent (added in release 1.4); [31:2] ignored
    * - 0x10 + 4i
      - CAND_SHIFT_U[i]
      - 0x00000000
@@ -203,7 +203,7 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
      - 0x02D80222
      - search candidate i, steps, format and limit of MESH_SCALE
 
-Candidate registers exist for i from 0 to SEARCH_LANES - 1. CONTROL is taken at the start of frame like every other register, so BYPASS applies to whole frames. The pixels of a frame whose start of frame was accepted with BYPASS set in the shadow copy leave uncorrected, and beats of the previous frame keep their own correction. Note that address 0x04 had no register before release 1.2, so a packet that wrote a whole register image from 0x00 could carry any word there. From release 1.2 such a packet must carry the intended CONTROL word at 0x04. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
+Candidate registers exist for i from 0 to SEARCH_LANES - 1. CONTROL is taken at the start of frame like every other register, so BYPASS and STATS_OFF apply to whole frames. The pixels of a frame whose start of frame was accepted with BYPASS set in the shadow copy leave uncorrected, and beats of the previous frame keep their own correction. The block records of a frame whose start of frame was accepted with STATS_OFF set in the shadow copy are not sent (section Record order), and rows of the previous frame that stream out after it keep their own setting (added in release 1.4). Note that address 0x04 had no register before release 1.2, so a packet that wrote a whole register image from 0x00 could carry any word there. From release 1.2 such a packet must carry the intended CONTROL word at 0x04, and from release 1.4 bit [1] of that word also counts. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
 
 The reset values give a 33 x 25 mesh over a 3840 x 2160 image (a step of 546/65536 per pixel and 728/65536 per line) and a grid of 120 x 90 blocks.
 
@@ -319,16 +319,16 @@ The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n
 Record order
 ~~~~~~~~~~~~
 
-When the last line of block row j of a camera ends, the 32 block records of that row are sent in column order. A row whose last line does not arrive before the frame ends is discarded. After the camera's end of frame, and after the scoring of its last row, one best-candidate record follows. Records of one camera keep this order. The order between records of different cameras follows the order of the events that produce them, and is otherwise free.
+When the last line of block row j of a camera ends, the 32 block records of that row are sent in column order. A row whose last line does not arrive before the frame ends is discarded. In a frame whose start of frame took STATS_OFF = 1, no block record is sent and none is counted as dropped; the frame's best-candidate record is sent as in any frame (added in release 1.4). A row belongs to the frame of the line that ends it, so a row of the previous frame that streams out after the camera's next start of frame follows the previous frame's setting. After the camera's end of frame, and after the scoring of its last row, one best-candidate record follows. Records of one camera keep this order. The order between records of different cameras follows the order of the events that produce them, and is otherwise free.
 
-A record is dropped, and counted in the next record that is sent, when the statistics FIFO has no room for it (NoC back-pressure) or while the NoC domain is in reset.
+A record is dropped, and counted in the next record that is sent, when the statistics FIFO has no room for it (NoC back-pressure) or while the NoC domain is in reset. A block record of a frame with STATS_OFF set is neither sent nor counted, even when the FIFO is full or the NoC domain is in reset, and it leaves the count unchanged for the next record that is sent (added in release 1.4).
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released at any time. Each must be held low for at least 16 cycles of ``pix_clk`` and 16 cycles of ``noc_clk``, with both clocks running.
 
-``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras, puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
+``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras (both copies of STATS_OFF among them, from release 1.4), puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
 
 ``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
 
@@ -348,7 +348,9 @@ Order of requests that meet
    * - A shadow register written in the cycle of its camera's start of frame
      - Cannot happen at the port, since one beat is accepted per cycle. The write applies to the frame if its beat precedes the start of frame in the stream.
    * - A full FIFO under back-pressure
-     - The record is dropped whole and counted. A record is never split.
+     - The record is dropped whole and counted. A record is never split. A block record of a frame with STATS_OFF set is not counted (added in release 1.4).
+   * - A CONTROL write and its camera's start of frame (STATS_OFF, added in release 1.4)
+     - As for any shadow register: the write applies to the frame if its beat precedes the start of frame in the stream, also in the cycle right before it, and otherwise to the camera's next frame. A row of the previous frame that streams out after the start of frame keeps the previous frame's setting.
    * - Configuration between lines of a running frame
      - Register writes wait in the shadow copy for the camera's next start of frame. Mesh writes take effect from the camera's next line.
    * - Configuration inside a line
@@ -359,7 +361,7 @@ Operating rules
 
 The statistics and the search are exact when every in-frame line is at least 32 blocks wide (32 times the block width in pixels). With shorter lines the protocol on every port is kept, but results can be lost:
 
-- A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, and the frame's best-candidate record has row_skipped set.
+- A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, unless its frame has STATS_OFF set (added in release 1.4), and the frame's best-candidate record has row_skipped set. A row of a frame with STATS_OFF set still holds stream-out for its usual time.
 - A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
 - A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
 - A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and a record of a frame that starts after ``pix_rst_n`` never carries a setting or number from before it.
