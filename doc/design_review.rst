@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,33 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - ``stat_frame_end`` marks only a frame's own last beat, and the search closes a frame that a start of frame ends.
      - a simulation of the case while the change was made; the model expects both records. No testbench run is shown to hold a single-beat frame whose start ends an open frame of the same camera (open item)
+   * - DR-31
+     - The release 1.3 testbench and model treat CONTROL bits [31:1] as ignored, and several runs write words with bit 1 set to show it (0xFFFFFFFE, 0x00000003, 0x7FFFFFFE, a packet across 0x03 to 0x05 with 0xFFFFFFFF at 0x04, and random upper bits in ``plan_control``). On a scratch copy with the planned change, run ``bypass`` fails with 1,631 errors (first: 64 records lost before camera 0's best-candidate record of frame 3 while the dropped fields add up to 0) and ``mixed_random`` with 258. Both pass on the unpatched RTL, and ``short_frames`` and ``config_mid_frame`` pass on both.
+     - medium
+     - The model, the testbench and the model self-test change in the same patch as the RTL, as in DR-24. The model keeps both copies of STATS_OFF, gives each row the bit of the frame whose line ends it, expects no record from such a row and leaves it out of the lost-record sum. Words meant to show ignored bits keep bit 1 clear, and the runs that set it expect the suppression.
+     - every run of the patched testbench against the patched model, on the RTL and on the ECO's final netlist; the patched model self-test
+   * - DR-32
+     - The specification says that each beat takes the active bit in stage 2, where its camera's start of frame has already loaded it. By the pipeline table and the BYPASS paragraph, the active copy is loaded at the end of stage 2, so a start-of-frame beat read there sees the previous frame's bit (BYPASS takes the shadow copy on that beat for this reason). Built to the text, a single-beat frame of block height 1 that follows a change of STATS_OFF would send or suppress its row by the previous frame's setting. The plan reads the bit from the stage-2 register of the line's camera, one cycle after the load, which is correct.
+     - low
+     - The specification states that the bit is taken when the beat leaves stage 2, after the load of its own start of frame, and that a start-of-frame line therefore has its own frame's bit.
+     - run ``short_frames`` with single-beat frames of block height 1 and alternating STATS_OFF, spaced and back to back
+   * - DR-33
+     - The plan builds a hold multiplexer and reset into the data of the eight configuration bits, but not into stream_off, which the RTL loads only at row_start. A spare flop has no enable and is clocked at every edge of the statistics root gate, so wired as a plain flop stream_off would follow row_off of each beat at the end of the ratio pipeline. With camera 1 (bit 0) streaming a row while camera 0 (bit 1) sends short lines, every record of camera 1 whose first word is captured while a camera 0 beat stands at that stage would be suppressed, and the converse would send records of a suppressed row. RTL simulation cannot show this.
+     - medium
+     - stream_off takes a hold multiplexer on row_start (AO22 and an inverter). The ECO's netlist is proved equal to the patched RTL before the layout is signed off.
+     - ``make equivalence-final`` on the ECO's netlist; the patched testbench's four-camera run with mixed settings and short lines on that netlist
+   * - DR-34
+     - The layout checks assume that no spare is used. check-spares reports every spare input that is off its group's tie net (``spare_input``), so the ECO's 27 flops and their gates fail it, and its distance rule still counts the used groups as complete. The specification and the integration notes say that a spare flop drives only the next SI pin and adds nothing to any output, which the ECO makes untrue.
+     - medium
+     - The ECO writes a list of the spare cells that it uses. check-spares takes the list, checks the unused spares as before and measures the 20 um rule against groups with their flop unused. The section Spare cells of the specification and the integration notes name the spares that release 1.4 uses.
+     - check-spares and its self-test on the ECO's layout; sign-off of the ECO
+   * - DR-35
+     - The Resets sections of both documents still say that every record is dropped and counted while the NoC reset is asserted, and the register table says that a camera's block records are not sent, without the frame that the setting belongs to. Under the rule, a record of a suppressed row is neither sent nor counted in either case, so the texts disagree with the section Record order.
+     - low
+     - Both Resets sections say that a block record of a frame with STATS_OFF set is not counted. The register table says that the block records of the frames that start with the bit set are not sent.
+     - this review
+   * - DR-36
+     - The plan needs 27 spare flops of the 69 (8 configuration bits, 10 on the correction root gate and 9 on the statistics root gate), one from each group, with direct flop-to-flop paths between groups in both pipelines and no way to add a buffer except a spare one. It gives no count of the spare flops that each root gate can offer near the side band and the statistics pipeline, and no hold estimate for those paths, while the worst hold slack at FF is +3.7 ps.
+     - low
+     - Before the ECO is wired, the spare flops are counted by root gate from the routed database, and the two pipelines are placed on them in order of distance. Hold on the new paths is repaired with the spare buffers and inverters where the ECO stage's timing asks for it.
+     - the ECO stage's timing at SS and FF; sign-off hold and setup

@@ -189,7 +189,7 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
    * - 0x04
      - CONTROL
      - 0x00000000
-     - [0] BYPASS: in-frame pixels of the camera leave with unit gain, and the search scores with unit gain as the reference (added in release 1.2); [1] STATS_OFF: the camera's block records are not sent (added in release 1.4); [31:2] ignored
+     - [0] BYPASS: in-frame pixels of the camera leave with unit gain, and the search scores with unit gain as the reference (added in release 1.2); [1] STATS_OFF: the block records of the camera's frames whose start of frame takes the bit set are not sent (added in release 1.4); [31:2] ignored
    * - 0x10 + 4i
      - CAND_SHIFT_U[i]
      - 0x00000000
@@ -330,7 +330,7 @@ Each reset is asserted asynchronously and released at any time. Each must be hel
 
 ``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras (both copies of STATS_OFF among them, from release 1.4), puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
 
-``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count.
+``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count. A block record of a frame with STATS_OFF set is neither sent nor counted (added in release 1.4).
 
 Order of requests that meet
 ---------------------------

@@ -92,7 +92,7 @@ Statistics switch
 
 Added in release 1.4. Bit [1] of a camera's CONTROL register is STATS_OFF. It lets the host stop the block records of a camera whose statistics it does not use, while that camera's correction, statistics accumulation and search go on. Like BYPASS it has a shadow and an active copy, both with reset value 0 and both cleared by ``pix_rst_n``. The active copy is loaded with the camera's other registers when its start of frame is accepted, so a frame takes the value written by the last CONTROL beat ahead of its start of frame in the stream, and a CONTROL write behind the start of frame, also one inside the frame's first line, applies from the camera's next frame. Since one beat is accepted in a cycle, a CONTROL write and its camera's start of frame never share a cycle: a write whose beat is accepted in the cycle right before the start-of-frame beat applies to that frame.
 
-STATS_OFF belongs to its frame. Each beat takes the active bit of its line's camera in stage 2, where the camera's start of frame has already loaded it, and the bit travels with the beat down the pipeline (stages 3 to 12) and the statistics unit's eight stages to stream-out. A block row belongs to the frame of the line that ends it, and stream-out takes the bit of that line's last beat when it takes the row's end. A row of the previous frame that streams out after the camera's next start of frame therefore follows its own frame's setting, and so does a row ended by a single-beat line of a frame whose start and end of frame fall on that line.
+STATS_OFF belongs to its frame. The active copy is loaded at the end of stage 2 of the start-of-frame beat, and each beat takes the active bit of its line's camera as it leaves stage 2, so a start-of-frame line already carries its own frame's bit. The bit travels with the beat down the pipeline (stages 3 to 12) and the statistics unit's eight stages to stream-out. A block row belongs to the frame of the line that ends it, and stream-out takes the bit of that line's last beat when it takes the row's end. A row of the previous frame that streams out after the camera's next start of frame therefore follows its own frame's setting, and so does a row ended by a single-beat line of a frame whose start and end of frame fall on that line.
 
 The 32 block records of a row whose bit is 1 are not written to the statistics FIFO and are not counted as dropped, whatever the room in the FIFO and whether or not the NoC side is in reset. Such a record also leaves the dropped count as it is, so the count carries on to the next record that is sent. Stream-out still reads the row in the same cycles as without the switch and hands its sums to the search, so the search, its timing, row_skipped and the frame's best-candidate record are unchanged, and the best-candidate record is sent (or dropped and counted) as before. A row that ends while the previous row is still streaming out is lost as before, and its 32 records are counted as dropped only when its own frame's bit is 0. A suppressed row holds stream-out for its usual time, so it can make a row of another camera lost exactly as an unsuppressed row would. Correction, the statistics accumulation and masks, the frame numbers, the search, the other cameras, the ports, latency, throughput and record formats are unchanged.
 
@@ -282,7 +282,7 @@ Control registers use a synchronous reset, because no ASAP7 scan flop has an asy
 
 ``pix_rst_n`` alone resets the whole pixel domain: the input unit, configuration, the correction pipeline, the statistics state and masks, the search, and the FIFO's write side. In the NoC domain it clears the read pointer but not the output buffer, so a record that has begun on ``m_stat``, or lies whole in the buffer, is still sent whole. ``s_pix_tready`` falls with the synchronized reset, so that no port path runs from the reset pin. After the release ``s_pix_tready`` rises four cycles after the synchronized reset falls, and each camera is out of frame until its next start of frame. Configuration beats are discarded until the next packet header.
 
-``noc_rst_n`` alone resets the NoC domain (read pointer, output buffer, synchronizers) and, through its pixel-domain synchronizer, the FIFO's write pointer. While the synchronized reset is asserted in the pixel domain, every record is dropped and counted, and the next record written carries the count.
+``noc_rst_n`` alone resets the NoC domain (read pointer, output buffer, synchronizers) and, through its pixel-domain synchronizer, the FIFO's write pointer. While the synchronized reset is asserted in the pixel domain, every record is dropped and counted, and the next record written carries the count. A block record of a frame with STATS_OFF set is neither written nor counted (added in release 1.4).
 
 The output buffer of the NoC side loads a whole record from the FIFO in one cycle, and the FIFO's write side publishes a record only after all four of its words are written. A record is therefore never split, and no partial record can be left in the buffer.
 
