@@ -94,3 +94,10 @@ eqcheck-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 equivalence-final:
 	@test -f $(FLOW_DIR)/7_eco.v || { echo "equivalence-final: $(FLOW_DIR)/7_eco.v is missing"; exit 1; }
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
+
+# the metal-only eco's final netlist, spare cells included, proved equal to the patched RTL directly; eco/eco2.mk,
+# included later, names the folders, so they are read in the recipe
+eco2-equivalence:
+	@test -f $(ECO2_FLOW)/eco2.v || { echo "eco2-equivalence: $(ECO2_FLOW)/eco2.v is missing"; exit 1; }
+	$(MAKE) --no-print-directory -o $(ECO2_FLOW)/eco2.v eqcheck EQCHECK_NETLIST=$(ECO2_FLOW)/eco2.v \
+	  RTL_LIST=$(ECO2_SRC)/files.f SYNTH_DIR=$(ECO2_DIR)/synth EQCHECK_DIR=$(ECO2_DIR)/eqcheck
