@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Found while making the change: ``stat_frame_end`` was also set on a start of frame that ended an open frame, so a single-beat frame that followed an open frame brought two ends in one beat, one record was lost and it was not counted.
      - low
      - ``stat_frame_end`` marks only a frame's own last beat, and the search closes a frame that a start of frame ends.
-     - a simulation of the case while the change was made; the model expects both records. No testbench run is shown to hold a single-beat frame whose start ends an open frame of the same camera (open item)
+     - run ``short_frames``: single-beat frames that end open frames of the same camera, with scored rows, with a row cut short, and with the open frame started 12 cycles before, so that its record is lost and counted. Every record of the case is compared whole with the model's, and the dropped fields with the losses
    * - DR-31
      - The release 1.3 testbench and model treat CONTROL bits [31:1] as ignored, and several runs write words with bit 1 set to show it (0xFFFFFFFE, 0x00000003, 0x7FFFFFFE, a packet across 0x03 to 0x05 with 0xFFFFFFFF at 0x04, and random upper bits in ``plan_control``). On a scratch copy with the planned change, run ``bypass`` fails with 1,631 errors (first: 64 records lost before camera 0's best-candidate record of frame 3 while the dropped fields add up to 0) and ``mixed_random`` with 258. Both pass on the unpatched RTL, and ``short_frames`` and ``config_mid_frame`` pass on both.
      - medium
