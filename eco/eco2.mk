@@ -74,3 +74,35 @@ $(ECO2_FLOW)/eco2.gds: $(FLOW_DIR)/gds.stamp $(ECO2_FLOW)/eco2.def
 	  { tail -n 20 $(ECO2_FLOW)/eco2_gds.log; rm -f $@; exit 1; }
 	@grep '^gds' $(ECO2_FLOW)/eco2_gds.log
 
+
+# the project's checks and the hand-off views of the eco's layout, with the patched sources; the checks name their
+# RTL files apart, so that no inner make takes the patched RTL for revision B's and lays it out again
+ECO2_BENCH_FILES = $(addprefix $(ECO2_SRC)/,rtl/portia_pkg.sv rtl/portia_tables_pkg.sv model/portia_model_pkg.sv \
+	tb/portia_tb_pkg.sv tb/portia_axis_checker.sv tb/portia_tb.sv)
+ECO2_CHECKS = FINAL_DEF=$(ECO2_FLOW)/eco2.def FINAL_NETLIST=$(ECO2_FLOW)/eco2.v \
+	CHECK_DIR=$(ECO2_DIR)/checks VIEWS_DIR=$(ECO2_DIR)/views VIEW_WORK=$(ECO2_DIR)/view_work \
+	view_db=$(ECO2_FLOW)/eco2.odb CHECK_RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" \
+	BENCH_FILES="$(ECO2_BENCH_FILES)" SPARE_USED=$(ECO2_SPARES) \
+	IR_POWER=$(BUILD)/signoff/$(TOP)_eco2/power/instances.tsv
+
+eco2-views: $(ECO2_FLOW)/eco2.odb $(ECO2_SRC)/stamp
+	$(MAKE) --no-print-directory views $(ECO2_CHECKS)
+
+eco2-checks: $(ECO2_FLOW)/eco2.odb $(ECO2_SRC)/stamp
+	$(MAKE) --no-print-directory -k checks $(ECO2_CHECKS)
+
+# hold of the eco stage's own extraction against sign-off, on the eco's layout; the estimates of the layout
+# stages before routing are revision B's, since the eco changes none of them
+eco2-hold-correlation: $(ECO2_FLOW)/eco2.odb
+	$(MAKE) --no-print-directory hold-correlation HOLD_DIR=$(ECO2_DIR)/hold_correlation \
+	  HOLD_FINAL_DB=$(ECO2_FLOW)/eco2.odb HOLD_EXTRACTED_SPEF=$(ECO2_FLOW)/eco2.spef \
+	  HOLD_SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP)_eco2/parasitics/FF.spef
+
+# sign-off checks of the patched sources, as CI runs them
+eco2-lock-bench: $(ECO2_SRC)/stamp
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2-bench
+
+# the patched reference model against its hand-computed cases
+eco2-model-selftest: $(ECO2_SRC)/stamp
+	$(SIM) $(ECO2_SRC)/rtl/portia_pkg.sv $(ECO2_SRC)/model/portia_model_pkg.sv $(ECO2_SRC)/tests/model_selftest.sv \
+	  --top model_selftest --seed 1

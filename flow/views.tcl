@@ -49,12 +49,20 @@ switch $::env(VIEW) {
     foreach inst [$block getInsts] {
       if {![regexp {^(spare_[0-9]{3})_} [$inst getName] -> group]} continue
       set box [$inst getBBox]
-      lappend rows [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $group]
+
+      # a spare is used once a data input leaves its group's tie
+      set used no
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ne "${group}_tie_lo"} { set used yes }
+      }
+      lappend rows [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $group $used]
     }
     if {![llength $rows]} { error "no spare cell in $::env(VIEW_DB)" }
     set channel [open $::env(VIEW_OUT) w]
-    puts $channel "instance,cell,x_um,y_um,group"
+    puts $channel "instance,cell,x_um,y_um,group,used"
     puts $channel [join [lsort $rows] \n]
     close $channel
   }
