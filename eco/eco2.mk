@@ -12,7 +12,7 @@ ECO2_SPARES = eco/eco2/spares.csv
 ECO2_RECONNECT = eco/eco2/reconnect.csv
 
 .PHONY: eco2-source eco2-synth eco2-mapping eco2 eco2-views eco2-checks eco2-equivalence eco2-hold-correlation \
-	eco2-lock-bench eco2-model-selftest
+	eco2-lock-bench eco2-model-selftest eco2-revb-bench
 
 # patched copy of the RTL, model, testbench and design description, with paths into the copy
 eco2-source: $(ECO2_SRC)/stamp
@@ -59,8 +59,9 @@ $(ECO2_FLOW)/eco2.stamp: flow-always | $(GRADE_TCL)
 	  > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 
+# the mapping's simulation check runs first, but only the stamp's contents start the stage again
 $(ECO2_FLOW)/eco2.odb $(ECO2_FLOW)/eco2.def $(ECO2_FLOW)/eco2.v &: $(ECO2_FLOW)/eco2.stamp $(ECO2_START).odb \
-	$(ECO2_DIR)/mapping.txt
+	| $(ECO2_DIR)/mapping.txt
 	@echo "layout stage eco2"
 	@$(ECO2_STAGE) $(PNR) flow/eco2.tcl > $(ECO2_FLOW)/eco2.log 2>&1 || \
 	  { tail -n 40 $(ECO2_FLOW)/eco2.log; rm -f $(ECO2_FLOW)/eco2.odb $(ECO2_FLOW)/eco2.def; exit 1; }
@@ -88,8 +89,14 @@ ECO2_CHECKS = FINAL_DEF=$(ECO2_FLOW)/eco2.def FINAL_NETLIST=$(ECO2_FLOW)/eco2.v 
 eco2-views: $(ECO2_FLOW)/eco2.odb $(ECO2_SRC)/stamp
 	$(MAKE) --no-print-directory views $(ECO2_CHECKS)
 
+# the block's checks with the used spares listed, then the eco's own: masks, and the switch's reset on the RTL and
+# on the final netlist, each with its self-test
 eco2-checks: $(ECO2_FLOW)/eco2.odb $(ECO2_SRC)/stamp
-	$(MAKE) --no-print-directory -k checks $(ECO2_CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory -k checks $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k eco2-masks eco2-reset-x eco2-reset-x-netlist eco2-masks-selftest \
+	  eco2-reset-x-selftest eco2-reset-x-netlist-selftest || status=1; \
+	exit $$status
 
 # hold of the eco stage's own extraction against sign-off, on the eco's layout; the estimates of the layout
 # stages before routing are revision B's, since the eco changes none of them
@@ -106,3 +113,17 @@ eco2-lock-bench: $(ECO2_SRC)/stamp
 eco2-model-selftest: $(ECO2_SRC)/stamp
 	$(SIM) $(ECO2_SRC)/rtl/portia_pkg.sv $(ECO2_SRC)/model/portia_model_pkg.sv $(ECO2_SRC)/tests/model_selftest.sv \
 	  --top model_selftest --seed 1
+
+# revision B's testbench and model, unchanged, on the eco's final netlist, each run of design.json; its words at
+# 0x04 with bit 1 set now switch block records off, so runs that write them are expected to fail (tb/pending)
+eco2-revb-bench: $(ECO2_FLOW)/eco2.v $(CELL_MODELS) $(PHYSICAL_MODELS)
+	@mkdir -p $(ECO2_DIR)/revb_bench
+	@sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json > $(ECO2_DIR)/revb_bench/runs.txt
+	@test -s $(ECO2_DIR)/revb_bench/runs.txt || { echo "no run found in design.json"; exit 1; }
+	@status=0; while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '__'); log=$(ECO2_DIR)/revb_bench/$$name.log; \
+	  $(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(GATE_MODELS) $(ECO2_FLOW)/eco2.v $(BENCH_FILES) \
+	    --top portia_tb --seed 1 $$arguments +period_ns=0.909 > $$log 2>&1; \
+	  echo "$$arguments: $$(grep -h 'BENCH' $$log | tail -n 1)"; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' || status=1; \
+	done < $(ECO2_DIR)/revb_bench/runs.txt; exit $$status

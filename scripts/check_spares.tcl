@@ -46,6 +46,40 @@ foreach inst [$block getInsts] {
   dict set groups $number $part $inst
 }
 
+# spares that an eco has taken, named in the instance column of a list such as eco/eco2/spares.csv; the cell
+# column, where there is one, must name the instance's master
+set used [dict create]
+set used_list [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]
+set with_list [expr {$used_list ne ""}]
+if {$with_list} {
+  package require csv
+  set channel [open [require_file $used_list]]
+  set header [csv::split [string trim [gets $channel]]]
+  set instance_column [lsearch -exact $header instance]
+  set cell_column [lsearch -exact $header cell]
+  if {$instance_column < 0} { check_fail "$used_list has no instance column" }
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [csv::split $line]
+    set name [string trim [lindex $fields $instance_column]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_([0-9]{3})_(.+)$} $name -> number part] || $part eq "tie"} {
+      miss spare_used "$name is listed, but is no spare gate or flop of the layout"
+      continue
+    }
+    if {[dict exists $used $name]} {
+      miss spare_used "$name is listed twice"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$cell_column >= 0 && [lindex [split $master _] 0] ne [string trim [lindex $fields $cell_column]]} {
+      miss spare_used "$name is listed as [string trim [lindex $fields $cell_column]], but is $master"
+    }
+    dict set used $name $number
+  }
+  close $channel
+}
+
 # groups are numbered from 000 without gaps, so a number that holds no cell is a group removed whole
 set last -1
 foreach number [dict keys $groups] { set last [expr {max($last, [scan $number %d])}] }
@@ -91,7 +125,8 @@ proc source_of {net} {
   return {open NULL}
 }
 
-# inputs: every pin on the group's own tie net, but for the scan flop's clock, scan enable and scan input
+# inputs: every pin on the group's own tie net, but for the scan flop's clock, scan enable and scan input, and
+# for the functional inputs of a used spare, which must have left the tie
 foreach number [lsort [dict keys $groups]] {
   set tie_net [$block findNet spare_${number}_tie_lo]
   set tie_driver [expr {$tie_net eq "NULL" ? "NULL" : [$tie_net getFirstOutput]}]
@@ -100,6 +135,8 @@ foreach number [lsort [dict keys $groups]] {
   }
   dict for {part inst} [dict get $groups $number] {
     if {$part eq "tie"} continue
+    set is_used [dict exists $used [plain [$inst getName]]]
+    set connected 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
@@ -123,8 +160,19 @@ foreach number [lsort [dict keys $groups]] {
         if {![string match scan_in* $source] && ($driver eq "NULL" || [[$driver getMaster] findMTerm SI] eq "NULL")} {
           miss spare_input "$where, from $source, which is no scan flop or scan input"
         }
+      } elseif {$is_used} {
+        if {$net ne "NULL" && $net ne $tie_net} { incr connected }
       } elseif {$net eq "NULL" || $net ne $tie_net} {
         miss spare_input "$where, not spare_${number}_tie_lo"
+      }
+    }
+    if {!$is_used} continue
+    if {$connected == 0} { miss spare_used "[plain [$inst getName]] is listed, but every input is still on its tie" }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        miss spare_used "[plain [$inst getName]] is listed, but its [[$iterm getMTerm] getName] drives nothing"
       }
     }
   }
@@ -152,10 +200,28 @@ foreach inst $spares {
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 if {$share > $share_limit_pct} { miss spare_share [format "%.2f%% of the standard-cell area" $share] }
 
+# spares left after the eco, by cell type, and the groups that an eco can still take whole
+set targets $complete
+if {$with_list} {
+  set unused_cells [dict create]
+  set cells_of_master [dict create]
+  foreach inst $spares {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tie_master} continue
+    dict incr cells_of_master $master
+    if {![dict exists $used [plain [$inst getName]]]} { dict incr unused_cells $master }
+  }
+  set used_groups [lsort -unique [dict values $used]]
+  set targets {}
+  foreach number $complete {
+    if {$number ni $used_groups} { lappend targets $number }
+  }
+}
+
 # each complete group's extent as the bounds of x + y and x - y over its cell centres, which give the largest
 # Manhattan distance from any point at once; the tie cell is left out, since an eco takes no function from it
 set extents {}
-foreach number $complete {
+foreach number $targets {
   set sums {}
   set differences {}
   dict for {part inst} [dict get $groups $number] {
@@ -198,12 +264,18 @@ foreach cell [all_registers -cells] {
   }
   set name [plain [$inst getName]]
   if {$nearest eq ""} {
-    miss spare_distance "$name: no complete group"
+    if {!$with_list} { miss spare_distance "$name: no complete group" }
     continue
   }
   lassign $nearest distance group
   if {$distance > [lindex $worst 0]} { set worst [list $distance $name $group] }
   if {$distance > $limit} { lappend far [list $distance $name $group] }
+}
+
+# after an eco the distance is a figure for planning the next one, not a limit
+if {$with_list} {
+  set far_count [llength $far]
+  set far {}
 }
 foreach entry [lsort -real -decreasing -index 0 $far] {
   lassign $entry distance name group
@@ -216,11 +288,27 @@ puts [format "spare_area_um2 %.2f of %.2f um2 of standard cells (fill, decap and
   [expr {$spare_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]
 puts [format "spare_share_pct %.2f (limit %.0f)" $share $share_limit_pct]
 puts "registers $registers besides the spares, [expr {$registers - $latches}] flops and $latches latches"
-if {[lindex $worst 0] >= 0} {
-  lassign $worst distance name group
-  puts "spare_distance_um [um $distance] (limit [format %.0f $distance_limit_um]) from $name to $group"
+if {$with_list} {
+  puts "spare cells used [dict size $used] in [llength $used_groups] groups, from $used_list"
+  foreach name [lsort [dict keys $used]] { puts "used $name [[[$block findInst $name] getMaster] getName]" }
+  dict for {master count} $cells_of_master {
+    puts "unused $master [expr {[dict exists $unused_cells $master] ? [dict get $unused_cells $master] : 0}] of $count"
+  }
+  puts "complete unused groups [llength $targets] of [expr {$last + 1}]"
+  if {[lindex $worst 0] >= 0} {
+    lassign $worst distance name group
+    puts "NOTE spare_distance_um [um $distance] from $name to $group, the nearest complete unused group"
+  } else {
+    puts "NOTE spare_distance_um none, no complete unused group is left"
+  }
+  puts "registers beyond [format %.0f $distance_limit_um] um of a complete unused group $far_count"
+} else {
+  if {[lindex $worst 0] >= 0} {
+    lassign $worst distance name group
+    puts "spare_distance_um [um $distance] (limit [format %.0f $distance_limit_um]) from $name to $group"
+  }
+  puts "registers beyond the limit [llength $far]"
 }
-puts "registers beyond the limit [llength $far]"
 
 foreach item [dict keys $misses] {
   set texts [dict get $misses $item]
@@ -228,4 +316,9 @@ foreach item [dict keys $misses] {
   if {[llength $texts] > 20} { puts "MISS $item and [expr {[llength $texts] - 20}] more" }
 }
 if {[dict size $misses]} { exit 1 }
-puts "check-spares: [llength $complete] complete groups, every register within $distance_limit_um um of one"
+if {$with_list} {
+  puts "check-spares: [dict size $used] used spares present and locked, every other spare input on its tie,\
+    [llength $targets] complete unused groups"
+} else {
+  puts "check-spares: [llength $complete] complete groups, every register within $distance_limit_um um of one"
+}

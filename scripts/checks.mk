@@ -155,19 +155,34 @@ SPARE_LIMIT_UM = 20
 spare_check = CHECK_SPARE_CELLS='$(1)' CHECK_SPARE_TIE_CELL=$(SPARE_TIE_CELL) CHECK_SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) \
 	$(check_session) scripts/check_spares.tcl
 
-check-spares: $(FINAL_DEF)
-	@$(call run_check,CHECK_DEF=$(FINAL_DEF) $(call spare_check,$(SPARE_CELLS)),$(CHECK_DIR)/spares.log)
+# after an eco, SPARE_USED names the spares that it took (instance column), whose inputs may leave the tie
+SPARE_USED ?=
+
+check-spares: $(FINAL_DEF) $(SPARE_USED)
+	@$(call run_check,CHECK_DEF=$(FINAL_DEF) $(if $(SPARE_USED),CHECK_SPARE_USED=$(SPARE_USED)) \
+	  $(call spare_check,$(SPARE_CELLS)),$(CHECK_DIR)/spares.log)
 
 # groups of a scan flop, a NAND2 and two inverters: spare_001 lacks an inverter, spare_000 has an unlocked inverter
 # and a NAND2 input on spare_001's tie, u_far is 97 um from spare_000, and the spares are half of the cell area
 SPARE_CASE = tests/cases/spares_bad
 SPARE_CASE_CELLS = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
 
+# the same kind of groups after an eco that took spare_000 (used.csv): spare_001_invx1_1 is off its tie without
+# being listed, spare_000_invx1_1 is listed but still on its tie, and spare_003_invx1_0 does not exist. The used
+# inputs of spare_000 and u_mid, 35 um from the nearest unused group, must pass.
+SPARE_USED_CASE = tests/cases/spares_used_bad
+
 check-spares-selftest:
 	$(call expect_miss,check-spares,env CHECK_DEF=$(SPARE_CASE)/layout.def \
 	  $(call spare_check,$(SPARE_CASE_CELLS)),^MISS spare_)
 	@while read -r miss; do grep -q "^MISS $$miss" $(CHECK_DIR)/selftest/check-spares.log \
 	  || { echo "check-spares-selftest: not reported: $$miss"; exit 1; }; done < $(SPARE_CASE)/misses
+	$(call expect_miss,check-spares-used,env CHECK_DEF=$(SPARE_USED_CASE)/layout.def \
+	  CHECK_SPARE_USED=$(SPARE_USED_CASE)/used.csv $(call spare_check,$(SPARE_CASE_CELLS)),^MISS spare_input)
+	@while read -r miss; do grep -q "^MISS $$miss" $(CHECK_DIR)/selftest/check-spares-used.log \
+	  || { echo "check-spares-selftest: not reported after the eco: $$miss"; exit 1; }; done < $(SPARE_USED_CASE)/misses
+	@! grep -f $(SPARE_USED_CASE)/passes $(CHECK_DIR)/selftest/check-spares-used.log \
+	  || { echo "check-spares-selftest: a used spare or the distance was taken for a fault"; exit 1; }
 
 # standard-cell power in blanking against full load, from the workload on the final netlist
 POWER_DIR = $(CHECK_DIR)/power
