@@ -9,7 +9,7 @@ set func_sdc $::env(FUNC_SDC)
 proc csv_rows {path} {
   set rows {}
   set handle [open $path]
-  gets $handle header
+  while {[gets $handle header] >= 0 && [string index $header 0] eq "#"} {}
   set keys [split $header ,]
   while {[gets $handle line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -106,6 +106,7 @@ dict for {name net} $touched {
   incr rerouted
 }
 puts "eco2: $rerouted nets routed again"
+
 global_route -end_incremental
 detailed_route -output_drc $out/eco2_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
@@ -132,11 +133,16 @@ set_mode func
 set ::env(FUNC_SDC) $func_sdc
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
+# the sign-off's slew limit, on every pin, at the slow corner
+set_max_transition 80 [current_design]
+report_check_types -max_slew -max_capacitance -violators -corner ss > $out/eco2_limits.rpt
+set slew_violations [sta::max_slew_violation_count]
+puts "eco2: $slew_violations pins over the slew limit of 80 ps at the slow corner"
 report_checks -path_delay max -corner ss -through [get_nets eco2_*] -format full_clock_expanded -digits 1 \
   > $out/eco2_paths_setup.rpt
 report_checks -path_delay min -corner ff -through [get_nets eco2_*] -format full_clock_expanded -digits 1 \
   > $out/eco2_paths_hold.rpt
 check_endpoints
 report_stage eco2 [concat [list "spares_used [llength $spares]"] [list "pins_reconnected [llength $reconnects]"] \
-  [list "nets_routed_again $rerouted"] [list [format "shift_mode setup %s hold %s" $shift_setup $shift_hold]] \
+  [list "nets_routed_again $rerouted"] [list "slew_violations_ss $slew_violations"] [list [format "shift_mode setup %s hold %s" $shift_setup $shift_hold]] \
   [list "drc_markers $::drc_markers"] [clock_summary]]

@@ -54,12 +54,13 @@ set with_list [expr {$used_list ne ""}]
 if {$with_list} {
   package require csv
   set channel [open [require_file $used_list]]
-  set header [csv::split [string trim [gets $channel]]]
+  while {[gets $channel first] >= 0 && [string index $first 0] eq "#"} {}
+  set header [csv::split [string trim $first]]
   set instance_column [lsearch -exact $header instance]
   set cell_column [lsearch -exact $header cell]
   if {$instance_column < 0} { check_fail "$used_list has no instance column" }
   while {[gets $channel line] >= 0} {
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
     set fields [csv::split $line]
     set name [string trim [lindex $fields $instance_column]]
     set inst [$block findInst $name]

@@ -117,7 +117,7 @@ check-outline-selftest:
 # feeds the scan chain alone (check-spares).
 CHECK_RTL_FILES ?= $(RTL_FILES)
 RESET_X_FILES = $(CHECK_RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
-reset_x_spares = $(if $(filter-out $(RTL_FILES),$(CHECK_RTL_FILES)),tied low and not watched,none in the RTL)
+reset_x_spares = $(if $(filter-out $(RTL_FILES),$(CHECK_RTL_FILES)),the patched RTL's new registers and their spare flops are watched by eco2-reset-x,none in the RTL)
 
 check-reset-x:
 	@echo "spare registers: $(reset_x_spares)"
