@@ -96,8 +96,14 @@ equivalence-final:
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
 
 # the metal-only eco's final netlist, spare cells included, proved equal to the patched RTL directly; eco/eco2.mk,
-# included later, names the folders, so they are read in the recipe
+# included later, names the folders, so they are read in the recipe. The checker finds no partner for a spare flop
+# by behaviour alone (undecided, with no relation between the registers), so it proves a copy in which each used
+# spare flop carries the name of the register that it implements, and nothing else differs
 eco2-equivalence:
 	@test -f $(ECO2_FLOW)/eco2.v || { echo "eco2-equivalence: $(ECO2_FLOW)/eco2.v is missing"; exit 1; }
-	$(MAKE) --no-print-directory -o $(ECO2_FLOW)/eco2.v eqcheck EQCHECK_NETLIST=$(ECO2_FLOW)/eco2.v \
-	  RTL_LIST=$(ECO2_SRC)/files.f SYNTH_DIR=$(ECO2_DIR)/synth EQCHECK_DIR=$(ECO2_DIR)/eqcheck
+	@mkdir -p $(ECO2_DIR)/equivalence
+	python3 scripts/eco_register_names.py --netlist $(ECO2_FLOW)/eco2.v --synthesized $(ECO2_NETLIST) \
+	  --spares $(ECO2_SPARES) --out $(ECO2_DIR)/equivalence/eco2_named.v
+	$(MAKE) --no-print-directory -o $(ECO2_DIR)/equivalence/eco2_named.v eqcheck \
+	  EQCHECK_NETLIST=$(ECO2_DIR)/equivalence/eco2_named.v RTL_LIST=$(ECO2_SRC)/files.f SYNTH_DIR=$(ECO2_DIR)/synth \
+	  EQCHECK_DIR=$(ECO2_DIR)/eqcheck
