@@ -18,6 +18,14 @@ gds = "$layout/eco2.gds"
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "spare_009_sdfhx1_0",
+  "spare_010_sdfhx1_0",
+  "spare_014_sdfhx1_0",
+  "spare_021_sdfhx1_0",
+  "spare_042_sdfhx1_0",
+]
+reason = "five used spare flops move their clock pin to another leaf of the tree, and no cell, buffer or leaf of the tree changes: the four configuration bits on other regions' spares go to a configuration leaf within 20 um, since under another root gate's enable the direct equivalence proof was undecided on them, and stream_off goes to the output of the gate of the other stream registers, whose enable is its own (eco/eco2/mapping.py)"
 
 [[goal]]
 figure = "cells_added"
