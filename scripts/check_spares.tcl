@@ -158,6 +158,14 @@ foreach number [lsort [dict keys $groups]] {
         if {$source ne "scan_en"} { miss spare_input "$where, from $source, not scan_en" }
       } elseif {$scan && $pin eq "SI"} {
         lassign [source_of $net] source driver
+
+        # an eco may delay a scan link with used spare gates for hold; the link is followed back through them
+        while {$driver ne "NULL" && [dict exists $used [plain [$driver getName]]]
+               && [[$driver getMaster] findMTerm SI] eq "NULL"} {
+          set first [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+          if {$first eq "" || [$first getNet] eq "NULL"} break
+          lassign [source_of [$first getNet]] source driver
+        }
         if {![string match scan_in* $source] && ($driver eq "NULL" || [[$driver getMaster] findMTerm SI] eq "NULL")} {
           miss spare_input "$where, from $source, which is no scan flop or scan input"
         }
