@@ -166,7 +166,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - The release 1.3 testbench and model treat CONTROL bits [31:1] as ignored, and several runs write words with bit 1 set to show it (0xFFFFFFFE, 0x00000003, 0x7FFFFFFE, a packet across 0x03 to 0x05 with 0xFFFFFFFF at 0x04, and random upper bits in ``plan_control``). On a scratch copy with the planned change, run ``bypass`` fails with 1,631 errors (first: 64 records lost before camera 0's best-candidate record of frame 3 while the dropped fields add up to 0) and ``mixed_random`` with 258. Both pass on the unpatched RTL, and ``short_frames`` and ``config_mid_frame`` pass on both.
      - medium
      - The model, the testbench and the model self-test change in the same patch as the RTL, as in DR-24. The model keeps both copies of STATS_OFF, gives each row the bit of the frame whose line ends it, expects no record from such a row and leaves it out of the lost-record sum. Words meant to show ignored bits keep bit 1 clear, and the runs that set it expect the suppression.
-     - every run of the patched testbench against the patched model, on the RTL and on the ECO's final netlist; the patched model self-test
+     - every run of the patched testbench against the patched model, on the RTL and on the ECO's final netlist; the patched model self-test. Revision B's testbench, run unchanged on the ECO's netlist, fails 3 of its 12 runs (``tb/pending``)
    * - DR-32
      - The specification says that each beat takes the active bit in stage 2, where its camera's start of frame has already loaded it. By the pipeline table and the BYPASS paragraph, the active copy is loaded at the end of stage 2, so a start-of-frame beat read there sees the previous frame's bit (BYPASS takes the shadow copy on that beat for this reason). Built to the text, a single-beat frame of block height 1 that follows a change of STATS_OFF would send or suppress its row by the previous frame's setting. The plan reads the bit from the stage-2 register of the line's camera, one cycle after the load, which is correct.
      - low
@@ -175,8 +175,8 @@ The plan was reviewed against the requirements before any design work, by readin
    * - DR-33
      - The plan builds a hold multiplexer and reset into the data of the eight configuration bits, but not into stream_off, which the RTL loads only at row_start. A spare flop has no enable and is clocked at every edge of the statistics root gate, so wired as a plain flop stream_off would follow row_off of each beat at the end of the ratio pipeline. With camera 1 (bit 0) streaming a row while camera 0 (bit 1) sends short lines, every record of camera 1 whose first word is captured while a camera 0 beat stands at that stage would be suppressed, and the converse would send records of a suppressed row. RTL simulation cannot show this.
      - medium
-     - stream_off takes a hold multiplexer on row_start (AO22 and an inverter). The ECO's netlist is proved equal to the patched RTL before the layout is signed off.
-     - ``make equivalence-final`` on the ECO's netlist; the patched testbench's four-camera run with mixed settings and short lines on that netlist
+     - stream_off's spare flop is clocked from the output of the clock gate of the other stream registers, whose enable is row_start, so it loads only at a row start with no multiplexer. The ECO's netlist is proved equal to the patched RTL before the layout is signed off.
+     - ``make eco2-equivalence`` and sign-off's equiv on the ECO's netlist; section ``stats_off_cameras`` of run ``bypass`` on that netlist (gatesim)
    * - DR-34
      - The layout checks assume that no spare is used. check-spares reports every spare input that is off its group's tie net (``spare_input``), so the ECO's 27 flops and their gates fail it, and its distance rule still counts the used groups as complete. The specification and the integration notes say that a spare flop drives only the next SI pin and adds nothing to any output, which the ECO makes untrue.
      - medium

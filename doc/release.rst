@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.4 (statistics switch)
+-------------------------------
+
+Release 1.4 of Portia-LSC adds the statistics switch to revision B as a metal-only ECO on revision B's routed database. CONTROL bit [1], STATS_OFF, with shadow and active copies like BYPASS, stops the block records of the frames that start with it set, while correction, statistics, search and the best-candidate record go on (specification, section Statistics switch; interface, sections Register write, Record order and Resets). Revision B's RTL, constraints and limits are frozen and ``make`` still rebuilds revision B from its own scripts. The RTL, model, testbench, self-test and run-list changes are patches in ``eco/eco2/``, which ``make`` applies to a copy in ``build/eco2/src``. ``make signoff`` builds revision B and the ECO and signs off both configurations with the project's checks on both layouts, and ``signoff run signoff/portia_lsc_eco2.toml --release`` applies the release bars to the ECO.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The statistics switch in the documents, reviewed before its RTL was written (DR-31 to DR-36).
+- 27 registers and their logic wired into 114 spare cells of 32 groups, with seven pins of the routed netlist moved and five spare flops' clock pins moved to other leaves; no cell added, removed, resized or moved (``runs/eco2.rst``, ``eco/eco2/mapping.py``).
+- The ECO's sign-off configuration ``signoff/portia_lsc_eco2.toml`` with the frozen table (base layers, ports, pins, pin order, outline, clock tree with the five flops as exceptions) and the goals of no cell change and of release 1.1.
+- The ECO's checks: check-spares with the list of used spares, the masks and DEF against revision B, the switch's reset on the RTL and on the netlist's spare flops, and the direct equivalence proof of the ECO's netlist (``make eco2-checks``, ``make eco2-equivalence``). The hand-off views mark each used spare.
+- Revision B's testbench gained the DR-30 case and a row ending before its frame's load (lines and branches now 100% covered); revision B's RTL did not change.
+
+Verdicts
+~~~~~~~~
+
+The release run of release 1.4 is recorded in ``runs/release.rst``.
+
+Figures
+~~~~~~~
+
+The figures are those of the README's release 1.4 column (run signoff-11 and ``make eco2-checks`` on run eco2-2), and ``runs/eco2.rst`` sets them against release 1.3.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of sign-off. ``tb/pending`` lists revision B's testbench run unchanged on the ECO's netlist, which fails three of its twelve runs because their CONTROL words carry bit 1 (DR-31). The other open items are those of the README: the changed metal masks, the five moved clock pins and the renamed copy that the direct proof needs, the spare distance after the ECO (59.37 um), the hold margins, and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
+
+Views
+~~~~~
+
+``make eco2-views`` writes the views of release 1.0's list from the ECO's routed database into ``build/eco2/views``, among them ``portia_lsc.spares.csv`` with a ``used`` column. The integration notes, section Spare cells, say how a later metal-only ECO uses the spares that are left.
+
 Release 1.3 (revision B)
 ------------------------
 

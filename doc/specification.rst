@@ -311,6 +311,8 @@ The groups are placed right after global placement, where the logic is. A lattic
 
 Each spare flop is clocked from the clock net of the nearest ``pix_clk`` register, which the tree builder turns into one of its leaf nets, takes ``scan_en`` on SE and its tie on D, and is stitched into the scan chains by location like any other flop, though never at a chain's end, where a spare could not drive the way to ``scan_out``. It is therefore a constrained end point under the locked constraints of both modes (its D is a constant in functional mode and its SI is timed in shift mode), it is tested by the scan shift, and its clock power is counted with the rest. The spares enter after synthesis, so neither the RTL nor the synthesized netlist holds them. With ``scan_en`` low, as both equivalence proofs hold it, a spare gate has no load and a spare flop drives only the SI pin of the next flop in its chain, which no function reads. The spares therefore add nothing to any output or register that the proofs compare, and a planted fault (a spare wired into a functional net) is found by the equivalence checker.
 
+Release 1.4 uses 114 spare cells of 32 groups for the statistics switch (section Statistics switch): 27 flops, 22 BUFx2, 39 inverters, 13 AO22, 10 NOR2 and 3 NAND2, each listed with the RTL signal that it implements in ``eco/eco2/spares.csv``, and seven pins of the routed netlist move onto their nets. A used spare flop keeps its place, its SE pin and its scan link. Five of them move their clock pin to another leaf of the tree: four configuration bits to a configuration leaf near them, since their registers have the configuration unit's clock enable in the RTL, and ``stream_off`` to the output of the clock gate of the other stream registers. The groups stand on a 28 um lattice and an x1 output reaches the slew limit at about 25 um of wire, so a used group sends a signal one lattice step only through its BUFx2. From release 1.4 check-spares takes the list of used spares, checks every other spare as before, and gives the spares left of each type and the worst distance from a register to a complete unused group as figures. In the ECO's layout, 37 groups are complete and unused and that distance is 59.37 um, so the 20 um of revision B no longer holds everywhere.
+
 Budgets
 -------
 

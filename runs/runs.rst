@@ -430,3 +430,30 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - release.rst
+   * - eco2-1
+     - release 1.4 ECO, first wiring of 80 spare cells on revb-4's database
+     - +10.5 (stage extraction)
+     - 0
+     - +5.3 (stage extraction)
+     - 0
+     - 0
+     - 10,243
+     - eco2.rst (78 pins over the slew limit in sign-off; the direct proof undecided)
+   * - eco2-2
+     - release 1.4 ECO, 114 spare cells, five clock pins moved (9a2a28b)
+     - +10.4 (stage extraction)
+     - 0
+     - +5.3 (stage extraction)
+     - 0
+     - 0
+     - 10,243
+     - eco2.rst
+   * - signoff-11
+     - whole sign-off of eco2-2 (``signoff/portia_lsc_eco2.toml``)
+     - +16.9 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,243
+     - eco2.rst (29 passed; no record of figures yet)
