@@ -1,7 +1,7 @@
 Release 1.4: the statistics switch as a metal-only ECO on revision B
 ====================================================================
 
-Release 1.4 adds STATS_OFF, bit [1] of each camera's CONTROL register (specification, section Statistics switch), to revision B's routed database by wiring spare cells alone. The RTL, model, testbench, self-test and run-list changes are patches in ``eco/eco2/`` that ``make`` applies to a copy in ``build/eco2/src``. The patched RTL is synthesized only to find the function and to serve as the reference of the proofs. ``flow/eco2.tcl`` connects the spares on ``build/flow/7_eco.odb`` as ``eco/eco2/spares.csv`` (one spare a line, with the RTL signal that it implements) and ``eco/eco2/reconnect.csv`` (pins of the routed netlist that move) give them, and routes the touched nets again from the global router's incremental guides. Both lists are written by ``eco/eco2/mapping.py``. Before the layout stage, ``flow/eco_spares.py`` applies the lists to revision B's netlist and compares every register, macro input and output with the resynthesized netlist on 4,096 random values of the common leaves (14,723 ends, none differing).
+Release 1.4 adds STATS_OFF, bit [1] of each camera's CONTROL register (specification, section Statistics switch), to revision B's routed database by wiring spare cells alone. The RTL, model, testbench, self-test and run-list changes are patches in ``eco/eco2/`` that ``make`` applies to a copy in ``build/eco2/src``. The patched RTL is synthesized only to find the function and to serve as the reference of the proofs. ``flow/eco2.tcl`` connects the spares on ``build/flow/7_eco.odb`` as ``eco/eco2/spares.csv`` (one spare a line, with the RTL signal that it implements) and ``eco/eco2/reconnect.csv`` (pins of the routed netlist that move) give them, and routes the touched nets again from the global router's incremental guides. Both lists are written by ``eco/eco2/mapping.py``. Before the layout stage, ``flow/eco_spares.py`` applies the lists to revision B's netlist and compares every register, macro input and output with the resynthesized netlist on 4,096 random values of the common leaves (14,723 ends, none differing). An earlier mapping that left ``record_carried`` and ``record_dropped`` on the ungated first word failed it (``next state differs u_stats.record_carried[3]``, ``u_stats.record_dropped``). Random leaves rarely raise a decode of the register address, so the check cannot tell such a decode from a constant; the equivalence proofs decide those.
 
 The figures below come from the layout of commit 9a2a28b (run eco2-2) with the whole sign-off run signoff-11 and ``make eco2-checks`` on it.
 

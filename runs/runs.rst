@@ -457,3 +457,21 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - eco2.rst (29 passed; no record of figures yet)
+   * - signoff-12
+     - whole sign-off of revb-4 with ``--record``, after the testbench's DR-30 case
+     - +16.9 (func SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,243
+     - eco2.rst (figures unchanged, SIGNOFF PASS, 28 passed)
+   * - signoff-13
+     - whole sign-off of eco2-2 with ``--record``
+     - +16.9 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,243
+     - eco2.rst (SIGNOFF PASS, 29 passed)
