@@ -18,7 +18,18 @@ Changes from release 1.3
 Verdicts
 ~~~~~~~~
 
-The release run of release 1.4 is recorded in ``runs/release.rst``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` at 8628c70 (run release-5)
+     - revision B: SIGNOFF PASS, 29 checks passed (the record of figures among them), frozen, antenna, rebuilt, levels and faults not applicable, then ``make checks`` and ``make equivalence-final`` passed; the ECO: SIGNOFF PASS, 30 checks passed (frozen, goals and record among them), antenna, rebuilt, levels and faults not applicable, then ``make eco2-checks`` and ``make eco2-equivalence`` passed; ``make signoff`` ended with status 0
+   * - ``signoff run signoff/portia_lsc_eco2.toml --release`` (run release-5)
+     - SIGNOFF PASS, 30 checks passed, the same four not applicable; exit status 0
+
+The run rebuilt revision B's layout of run revb-4 and the ECO's layout of run eco2-2 byte for byte, so its figures equal those of signoff-11 and signoff-13 and of the README.
 
 Figures
 ~~~~~~~

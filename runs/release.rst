@@ -1,6 +1,71 @@
 Release runs
 ============
 
+Release 1.4 (run release-5)
+---------------------------
+
+The release run release-5 started from a clean clone of commit 8628c70, with an empty build folder and an empty HOME, and ran ``make signoff`` at eight threads (123 minutes): synthesis and revision B's layout stages, its views, the ECO stage on revision B's routed database, the ECO's views, the whole sign-off of both configurations, ``make checks`` and ``make equivalence-final`` on revision B, and ``make eco2-checks`` and ``make eco2-equivalence`` on the ECO. Its ``7_eco.def`` is run revb-4's and its ``eco2.def`` and ``eco2.v`` are run eco2-2's, byte for byte. ``signoff run signoff/portia_lsc_eco2.toml --release`` ran on the same build in ``build/signoff/eco2-release`` (32 minutes), beside the project's checks of revision B.
+
+Revision B's whole sign-off, with the record of figures that signoff-12 kept::
+
+    PASS  electrical   13 of 13 items passed, 322 s
+    PASS  slack        36 of 36 items passed, 326 s
+    PASS  equiv        6 of 6 items passed, 374 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  drc          3 of 3 items passed, 1411 s
+    PASS  mutants      2 of 2 items passed, 1464 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's checks and proof::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 8.23 (limit 28)
+    full load 16.242 mW, idle 0.786 mW, idle_power_pct 4.8 (limit 15)
+    SCAN SHIFT PASS
+    check-spares: 69 complete groups, every register within 20 um of one
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    eqcheck: equivalent (build/flow/7_eco.v)
+
+The ECO's whole sign-off, with the record of figures that signoff-13 wrote::
+
+    PASS  frozen       7 of 7 items passed, 223 s
+    PASS  electrical   13 of 13 items passed, 342 s
+    PASS  slack        36 of 36 items passed, 345 s
+    PASS  ir           2 of 2 items passed, 1032 s
+    PASS  drc          3 of 3 items passed, 1267 s
+    PASS  mutants      2 of 2 items passed, 1292 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's checks and proof::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 8.23 (limit 28)
+    full load 16.241 mW, idle 0.786 mW, idle_power_pct 4.8 (limit 15)
+    SCAN SHIFT PASS
+    complete unused groups 37 of 69
+    NOTE spare_distance_um 59.37 from u_search.copy_shift_v[46]$_DFFE_PP_ to spare_055, the nearest complete unused group
+    check-spares: 114 used spares present and locked, every other spare input on its tie, 37 complete unused groups
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    mask-diff: 12 layers differ, all of them metal or via from M1 and V1 up
+    components 138989 and 138989: added 0, removed 0, master or place changed 0
+    RESET X ECO2 PASS
+    RESET X ECO2 PASS
+    eqcheck: equivalent (build/eco2/equivalence/eco2_named.v)
+    make signoff exit 0
+
+The release bars on the ECO::
+
+    PASS  frozen       7 of 7 items passed, 188 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release exit 0
+
+Nothing was pending. Revision B's testbench, run unchanged on the ECO's netlist, fails three runs, which ``tb/pending`` lists (DR-31). The figures equal those of signoff-11 and signoff-13 and of the README (``runs/eco2.rst``). The fakeram macros stay black boxes in DRC and LVS, and their timing and power rest on typical-only views and the specification's estimates.
+
 Release 1.3 (run release-4)
 ---------------------------
 

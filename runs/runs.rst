@@ -475,3 +475,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - eco2.rst (SIGNOFF PASS, 29 passed)
+   * - release-5
+     - ``make signoff`` of both configurations from a clean clone of 8628c70, the project's checks, and the release bars on the ECO
+     - +16.9 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,243
+     - release.rst
