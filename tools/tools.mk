@@ -27,7 +27,7 @@ SYNTH_SDC = constraints/$(TOP).func.sdc
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(GRADE_TCL) /opt/signoff/sdc.tcl \
 	$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_RC)
 
-.PHONY: synth eqcheck equivalence equivalence-final eqcheck-spare-selftest
+.PHONY: synth equivalence equivalence-final equivalence-spare-selftest
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 
@@ -52,7 +52,7 @@ EQCHECK_ARGS = -top $(TOP) -files $(RTL_LIST) -netlist $(EQCHECK_NETLIST) -hints
 	-liberty "$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)" -clocks "pix_clk noc_clk" -constants "scan_en 0" \
 	-remove_ports "scan_out"
 
-eqcheck equivalence: $(EQCHECK_DIR)/pass
+equivalence: $(EQCHECK_DIR)/pass
 
 $(EQCHECK_DIR)/inputs.sha256: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$@,$(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 $(RTL_LIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yaml,$(EQCHECK_ARGS) $(shell $(EQCHECK) --version))
@@ -76,34 +76,21 @@ export ROUTE_HOOKS = tools/route_hooks.tcl
 # weaken it
 EQCHECK_FAULT_DIR = $(EQCHECK_DIR)/spare_fault
 
-eqcheck-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equivalence-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(EQCHECK_FAULT_DIR)
 	python3 scripts/spare_fault.py $(EQCHECK_NETLIST) $(EQCHECK_FAULT_DIR)/netlist.v
 	@if tclsh tools/eqcheck.tcl $(subst -netlist $(EQCHECK_NETLIST),-netlist $(EQCHECK_FAULT_DIR)/netlist.v,\
 	  $(subst -work $(EQCHECK_DIR),-work $(EQCHECK_FAULT_DIR)/work,$(EQCHECK_ARGS))) -threads $(THREADS) \
 	  -wall $(EQCHECK_WALL_S) > $(EQCHECK_FAULT_DIR)/eqcheck.log 2>&1; then \
-	  echo "eqcheck-spare-selftest: the proof passed a netlist with a spare in a functional cone"; exit 1; fi
+	  echo "equivalence-spare-selftest: the proof passed a netlist with a spare in a functional cone"; exit 1; fi
 	@grep -i 'verdict' $(EQCHECK_FAULT_DIR)/eqcheck.log | tail -n 1
 	@grep -qi 'verdict: *not.equivalent\|verdict: *different' $(EQCHECK_FAULT_DIR)/eqcheck.log || \
 	  { tail -n 20 $(EQCHECK_FAULT_DIR)/eqcheck.log; \
-	  echo "eqcheck-spare-selftest: the proof failed, but did not find the difference"; exit 1; }
-	@echo "eqcheck-spare-selftest: the netlist with the planted spare was refused"
+	  echo "equivalence-spare-selftest: the proof failed, but did not find the difference"; exit 1; }
+	@echo "equivalence-spare-selftest: the netlist with the planted spare was refused"
 
 # the final netlist of the layout, spare cells included, proved equal to the RTL directly; the layout's folder is
 # set by the flow's make include, which comes after this one, so it is read in the recipe
 equivalence-final:
 	@test -f $(FLOW_DIR)/7_eco.v || { echo "equivalence-final: $(FLOW_DIR)/7_eco.v is missing"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
-
-# the metal-only eco's final netlist, spare cells included, proved equal to the patched RTL directly; eco/eco2.mk,
-# included later, names the folders, so they are read in the recipe. The checker finds no partner for a spare flop
-# by behaviour alone (undecided, with no relation between the registers), so it proves a copy in which each used
-# spare flop carries the name of the register that it implements, and nothing else differs
-eco2-equivalence:
-	@test -f $(ECO2_FLOW)/eco2.v || { echo "eco2-equivalence: $(ECO2_FLOW)/eco2.v is missing"; exit 1; }
-	@mkdir -p $(ECO2_DIR)/equivalence
-	python3 scripts/eco_register_names.py --netlist $(ECO2_FLOW)/eco2.v --synthesized $(ECO2_NETLIST) \
-	  --spares $(ECO2_SPARES) --out $(ECO2_DIR)/equivalence/eco2_named.v
-	$(MAKE) --no-print-directory -o $(ECO2_DIR)/equivalence/eco2_named.v eqcheck \
-	  EQCHECK_NETLIST=$(ECO2_DIR)/equivalence/eco2_named.v RTL_LIST=$(ECO2_SRC)/files.f SYNTH_DIR=$(ECO2_DIR)/synth \
-	  EQCHECK_DIR=$(ECO2_DIR)/eqcheck
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
