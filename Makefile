@@ -14,8 +14,6 @@ include scripts/checks.mk
 include scripts/instances.mk
 include scripts/correlation.mk
 include tests/mutants.mk
-include eco/eco2.mk
-include eco/eco2_checks.mk
 
 .PHONY: all lock-bench model-selftest early mutants coverage signoff ci clean
 
@@ -39,15 +37,12 @@ early: $(FLOW_DIR)/3_place.def
 model-selftest:
 	$(SIM) rtl/portia_pkg.sv model/portia_model_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1
 
-# the whole sign-off of both configurations: every check of the command on revision B's final layout and on the
-# metal-only eco of release 1.4, each followed by the project's own checks and the equivalence proof of its final
-# netlist against its RTL
-signoff: eco views eco2 eco2-views
+# the whole sign-off: every check of the command on the final layout, then the project's own checks and the
+# equivalence proof of the final netlist against the RTL
+signoff: eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k checks equivalence-final || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k eco2-checks eco2-equivalence || status=1; \
 	exit $$status
 
 ci:

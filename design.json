@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "noc_clk",
@@ -66,7 +66,7 @@
       "+test=extreme_values",
       "+test=backpressure",
       "+test=mixed_random +seed=1 +seeds=2",
-      "+test=bypass",
+      "+test=bypass +then=stats_off",
       "+test=short_frames"
     ]
   },

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   dict set groups $number $part $inst
 }
 
-# spares that an eco has taken, named in the instance column of a list such as eco/eco2/spares.csv; the cell
+# spares that an eco has taken, named in the instance column of a csv list; the cell
 # column, where there is one, must name the instance's master
 set used [dict create]
 set used_list [expr {[info exists ::env(CHECK_SPARE_USED)] ? $::env(CHECK_SPARE_USED) : ""}]

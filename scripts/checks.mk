@@ -117,7 +117,7 @@ check-outline-selftest:
 # feeds the scan chain alone (check-spares).
 CHECK_RTL_FILES ?= $(RTL_FILES)
 RESET_X_FILES = $(CHECK_RTL_FILES) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) tests/reset_x_tb.sv
-reset_x_spares = $(if $(filter-out $(RTL_FILES),$(CHECK_RTL_FILES)),the patched RTL's new registers and their spare flops are watched by eco2-reset-x,none in the RTL)
+reset_x_spares = none in the RTL
 
 check-reset-x:
 	@echo "spare registers: $(reset_x_spares)"
@@ -188,7 +188,7 @@ check-spares-selftest:
 POWER_DIR = $(CHECK_DIR)/power
 BENCH_FILES = rtl/portia_pkg.sv rtl/portia_tables_pkg.sv model/portia_model_pkg.sv tb/portia_tb_pkg.sv \
 	tb/portia_axis_checker.sv tb/portia_tb.sv
-WORKLOAD = $(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top portia_tb --seed 1 +test=workload +period_ns=0.909
+WORKLOAD = $(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top portia_tb --seed 1 +test=workload +period_ns=0.8
 power_session = CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_MODE_SDC) CHECK_PARASITICS=$(POWER_PARASITICS) \
 	CHECK_SCOPE=portia_tb/dut $(check_session) scripts/check_idle_power.tcl
 

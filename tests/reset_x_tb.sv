@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real PIX_PERIOD_NS = 0.909;
+  localparam real PIX_PERIOD_NS = 0.8;
   localparam real NOC_PERIOD_NS = 1.25;
   localparam int WATCH_CYCLES = 200;
 
