@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,23 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - Before the ECO is wired, the spare flops are counted by root gate from the routed database, and the two pipelines are placed on them in order of distance. Hold on the new paths is repaired with the spare buffers and inverters where the ECO stage's timing asks for it.
      - the ECO stage's timing at SS and FF; sign-off hold and setup
+   * - DR-37
+     - At 800 ps stream-out sends a record every six cycles (4.8 ns), faster than the NoC side takes one (5 ns with ``m_stat_tready`` high), while the specification said it never outpaces it. With grid 32 x 1 and single-beat in-frame lines that each end a row, 203 of 12,816 records were dropped and counted with ``m_stat_tready`` high, from row 11 on, and none at 909 ps. Release 1.4's RTL gives the same figures, so the clock grade causes it. With four cameras and 512-beat lines the FIFO peaked at 3 of its 8 records.
+     - medium
+     - No RTL change, since a longer record slot would change which rows are lost and when the search takes its sums. The specification (Statistics records) gives the rates and the FIFO's peak, the interface's Operating rules list the drop for lines shorter than 32 blocks, and the RTL comment was corrected.
+     - this review's directed bench; the workload run (``bench_records_dropped`` 0)
+   * - DR-38
+     - The plan took the statistics macros' clock to output as 240 ps (218 ps and the 10% derate), but the grade derates the macros by 14% late (10% and the 4% aging), 248.5 ps in the timer, so the plan's 480 ps for logic after ``rd_out`` was about 8.5 ps high.
+     - low
+     - The plan's figures were corrected. After the change only the first-write select lies between ``rd_out`` and a register.
+     - placed timing of run revc-1
+   * - DR-39
+     - The plan derated the macros' 50 ps setup to 55 ps, but the timer does not derate library checks (50.0 ps setup and hold), and it left 413 ps for the pixel input's port buffer and wire without the input register's setup (27.3 ps in the trial), which leaves about 386 ps.
+     - low
+     - The plan's figures were corrected. Both errors left the design on the safe side or were met with margin (pixel inputs +170 ps at global route of run revc-1).
+     - placed and routed timing of run revc-1; sign-off slack
+   * - DR-40
+     - A copy of the mesh write data register placed beside its four macros drives ``wd_in`` over a short net: 36.3 ps at FF against the macros' 50 ps hold and 8 ps of uncertainty, so each of the 256 copy nets can need hold buffers that the plan's count of saved slew buffers leaves out, and the copies' D nets now run from the input unit to all four class groups.
+     - low
+     - The next placement was to count both. In run revc-2 the layout with the copies held 1,404 fewer slew repair cells and 467 more hold buffers than run revc-1, but the netlist with them took synthesis's medium-effort build, whose statistics write adders missed by 47 ps at global route. The copies were not taken into revision C.
+     - runs revc-1 and revc-2 (``runs/revision_c_plan.rst``)
