@@ -32,7 +32,7 @@ The supplies are VDD and VSS, with no switched domain. The block's mesh has M9 s
 Clocks and resets
 -----------------
 
-``pix_clk`` (1.1 GHz) and ``noc_clk`` (800 MHz) are asynchronous to each other, and each has its own tree inside the block. The Liberty views carry the insertion delay of each tree, which the top's tree must balance against. Both resets are asserted asynchronously and released at any time, and each must be held for at least 16 cycles of both clocks while both run. The block synchronizes them itself.
+``pix_clk`` (1.25 GHz, 800 ps, from revision C) and ``noc_clk`` (800 MHz) are asynchronous to each other, and each has its own tree inside the block. The Liberty views carry the insertion delay of each tree, which the top's tree must balance against. Both resets are asserted asynchronously and released at any time, and each must be held for at least 16 cycles of both clocks while both run. The block synchronizes them itself.
 
 Port budgets
 ------------
@@ -137,7 +137,7 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by a 900 ps maximum delay and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +3.7 ps (release 1.3), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by an 800 ps maximum delay (900 ps before revision C) and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +3.7 ps (release 1.3), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
 
 Spare cells
 ~~~~~~~~~~~

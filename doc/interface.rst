@@ -17,7 +17,7 @@ Ports
    * - ``pix_clk``
      - in
      -
-     - pixel clock, 1.1 GHz (0.909 ns)
+     - pixel clock, 1.25 GHz (0.8 ns) from revision C (release 2.0), 1.1 GHz (0.909 ns) before
    * - ``pix_rst_n``
      - in
      - async
@@ -363,6 +363,7 @@ The statistics and the search are exact when every in-frame line is at least 32 
 
 - A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, unless its frame has STATS_OFF set (added in release 1.4), and the frame's best-candidate record has row_skipped set. A row of a frame with STATS_OFF set still holds stream-out for its usual time.
 - A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
+- Rows that end one after another faster than the NoC side drains their records fill the FIFO, and a record is then dropped whole and counted although ``m_stat_tready`` is high (from revision C, where stream-out sends a record in 4.8 ns and the NoC side takes 5 ns).
 - A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
 - A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and a record of a frame that starts after ``pix_rst_n`` never carries a setting or number from before it.
 

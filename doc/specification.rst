@@ -1,7 +1,7 @@
 Portia-LSC specification
 ========================
 
-Portia-LSC corrects lens shading for one ISP pipe of an automotive vision SoC and gathers the colour statistics from which the host adapts that correction. The pipe interleaves four 8.3 MP cameras at 60 fps line by line. The block accepts two 14-bit Bayer pixels in every ``pix_clk`` cycle at 1.1 GHz, multiplies each pixel by a gain interpolated from its camera's mesh, and sends the corrected pair east after a fixed latency of 12 cycles. The corrected pixels also feed a block-grid statistics unit, and the search lanes score candidate mesh positions against those statistics. Statistics records and the best candidate of each frame leave toward the NoC on a 64-bit stream clocked by ``noc_clk``.
+Portia-LSC corrects lens shading for one ISP pipe of an automotive vision SoC and gathers the colour statistics from which the host adapts that correction. The pipe interleaves four 8.3 MP cameras at 60 fps line by line. The block accepts two 14-bit Bayer pixels in every ``pix_clk`` cycle at 1.25 GHz (800 ps, revision C, release 2.0; revisions A and B ran at 1.1 GHz), multiplies each pixel by a gain interpolated from its camera's mesh, and sends the corrected pair east after a fixed latency of 12 cycles. The corrected pixels also feed a block-grid statistics unit, and the search lanes score candidate mesh positions against those statistics. Statistics records and the best candidate of each frame leave toward the NoC on a 64-bit stream clocked by ``noc_clk``.
 
 The block is one flat level, ``portia_lsc``, on ASAP7 with 20 fakeram macros. The ports, stream formats and registers are given in the Portia-LSC interface document. This document defines the arithmetic, the units, the memories and their access rules, the pipeline, the clocks and resets, scan, the floorplan and the budgets.
 
@@ -182,9 +182,9 @@ Access rules:
 Statistics records
 ~~~~~~~~~~~~~~~~~~
 
-The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
+The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. A record read returns one cycle after it is issued. The stored record (zero for a column's first accumulation in the row), the line sums and the address are then registered beside the macros, and the sum is formed in the next cycle straight into the macros' write data, so the macros' clock to output and the adders fall in different cycles (revision C). The write keeps the cycle, address and data that it had in revision B. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
 
-Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record every six cycles, four word writes and two idle cycles, so it never outpaces the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high. A row leaves in about 230 cycles (210 ns), and its search pass ends within 320 cycles, before the next line of a full-width frame (at least 512 cycles) reaches the same column.
+Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record every six cycles, four word writes and two idle cycles. At 800 ps that is 4.8 ns a record, a little faster than the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high, so records gather in the FIFO while a row streams out. With in-frame lines of at least 32 blocks no more than three of the FIFO's eight records are in use. Shorter lines can end rows closely enough to fill the FIFO, and a record is then dropped and counted although ``m_stat_tready`` is high (interface, section Operating rules). A row leaves in about 230 cycles (184 ns), and its search pass ends within 320 cycles, before the next line of a full-width frame (at least 512 cycles) reaches the same column.
 
 Pipeline and latency
 --------------------
@@ -212,7 +212,7 @@ Pipeline and latency
    * - 12
      - output register
 
-The latency is 12 cycles for every beat. Every multiply spans at least two stages. A path between two gated regions has about 630 ps of logic before derate. Only control registers (valid bits, state, counters and configuration) have a reset, so datapath registers carry no reset gate.
+The latency is 12 cycles for every beat. Every multiply spans at least two stages. A path between two gated regions has about 560 ps of logic before derate at 800 ps (about 630 ps at the 909 ps of revisions A and B). Only control registers (valid bits, state, counters and configuration) have a reset, so datapath registers carry no reset gate.
 
 Statistics and search have no latency bound. They take the corrected beat from stage 12 with its block position and events, and must keep up with the stream in any camera order.
 
@@ -311,7 +311,7 @@ The groups are placed right after global placement, where the logic is. A lattic
 
 Each spare flop is clocked from the clock net of the nearest ``pix_clk`` register, which the tree builder turns into one of its leaf nets, takes ``scan_en`` on SE and its tie on D, and is stitched into the scan chains by location like any other flop, though never at a chain's end, where a spare could not drive the way to ``scan_out``. It is therefore a constrained end point under the locked constraints of both modes (its D is a constant in functional mode and its SI is timed in shift mode), it is tested by the scan shift, and its clock power is counted with the rest. The spares enter after synthesis, so neither the RTL nor the synthesized netlist holds them. With ``scan_en`` low, as both equivalence proofs hold it, a spare gate has no load and a spare flop drives only the SI pin of the next flop in its chain, which no function reads. The spares therefore add nothing to any output or register that the proofs compare, and a planted fault (a spare wired into a functional net) is found by the equivalence checker.
 
-Release 1.4 uses 114 spare cells of 32 groups for the statistics switch (section Statistics switch): 27 flops, 22 BUFx2, 39 inverters, 13 AO22, 10 NOR2 and 3 NAND2, each listed with the RTL signal that it implements in ``eco/eco2/spares.csv``, and seven pins of the routed netlist move onto their nets. A used spare flop keeps its place, its SE pin and its scan link. Five of them move their clock pin to another leaf of the tree: four configuration bits to a configuration leaf near them, since their registers have the configuration unit's clock enable in the RTL, and ``stream_off`` to the output of the clock gate of the other stream registers. The groups stand on a 28 um lattice and an x1 output reaches the slew limit at about 25 um of wire, so a used group sends a signal one lattice step only through its BUFx2. From release 1.4 check-spares takes the list of used spares, checks every other spare as before, and gives the spares left of each type and the worst distance from a register to a complete unused group as figures. In the ECO's layout, 37 groups are complete and unused and that distance is 59.37 um, so the 20 um of revision B no longer holds everywhere.
+Release 1.4 built the statistics switch on revision B's layout from 114 spare cells of 32 groups: 27 flops, 22 BUFx2, 39 inverters, 13 AO22, 10 NOR2 and 3 NAND2, each listed with the RTL signal that it implements in ``eco/eco2/spares.csv`` of that release, and seven pins of the routed netlist move onto their nets. A used spare flop keeps its place, its SE pin and its scan link. Five of them move their clock pin to another leaf of the tree: four configuration bits to a configuration leaf near them, since their registers have the configuration unit's clock enable in the RTL, and ``stream_off`` to the output of the clock gate of the other stream registers. The groups stand on a 28 um lattice and an x1 output reaches the slew limit at about 25 um of wire, so a used group sends a signal one lattice step only through its BUFx2. From release 1.4 check-spares takes the list of used spares, checks every other spare as before, and gives the spares left of each type and the worst distance from a register to a complete unused group as figures. In that ECO's layout, 37 groups were complete and unused and that distance was 59.37 um. From revision C the switch is in the RTL, and the layout is built again with every spare unused.
 
 Budgets
 -------
