@@ -123,7 +123,7 @@ Verdicts
    * - ``make signoff`` at 634a374 (run release-3), release 1.1's configuration
      - SIGNOFF PASS, 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` then passed every check, the timing models of both modes included
    * - ``make signoff`` at 634a374 (run release-3), the ECO's configuration
-     - SIGNOFF PASS, 30 checks passed (frozen among them), antenna, rebuilt, levels and faults not applicable; ``make eco1-checks`` then passed every check on the ECO's layout; ``make eco1-eqcheck`` proved the resynthesized netlist and ended undecided on the final netlist, so the exit status is 2
+     - SIGNOFF PASS, 30 checks passed (frozen among them), antenna, rebuilt, levels and faults not applicable; ``make eco1-checks`` then passed every check on the ECO's layout; the ECO's equivalence step proved the resynthesized netlist and ended undecided on the final netlist, so the exit status is 2
    * - ``signoff run signoff/portia_lsc_eco1.toml --release`` (run release-3)
      - SIGNOFF PASS, 30 checks passed, the same four not applicable; exit status 0
    * - ``signoff run signoff/portia_lsc.toml --release`` (run release-3)

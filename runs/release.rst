@@ -25,7 +25,7 @@ Revision B's checks and proof::
     SCAN SHIFT PASS
     check-spares: 69 complete groups, every register within 20 um of one
     check-abstract: portia_lsc.lef matches portia_lsc.def
-    eqcheck: equivalent (build/flow/7_eco.v)
+    (the equivalence proof of build/flow/7_eco.v passed)
 
 The ECO's whole sign-off, with the record of figures that signoff-13 wrote::
 
@@ -53,7 +53,7 @@ The ECO's checks and proof::
     components 138989 and 138989: added 0, removed 0, master or place changed 0
     RESET X ECO2 PASS
     RESET X ECO2 PASS
-    eqcheck: equivalent (build/eco2/equivalence/eco2_named.v)
+    (the equivalence proof of build/eco2/equivalence/eco2_named.v passed)
     make signoff exit 0
 
 The release bars on the ECO::
@@ -92,7 +92,7 @@ The project's checks and the equivalence proof that followed::
     check-spares: 69 complete groups, every register within 20 um of one
     check-timing-model: portia_lsc_shift_ff.lib within 5 ps of flat timing at shift FF
     check-abstract: portia_lsc.lef matches portia_lsc.def
-    eqcheck: equivalent (build/flow/7_eco.v)
+    (the equivalence proof of build/flow/7_eco.v passed)
     make_signoff_rc=0
 
 The release bars::
@@ -174,10 +174,10 @@ The release bars on the ECO::
     check-timing-model: portia_lsc_shift_ff.lib within 5 ps of flat timing at shift FF
     check-abstract: portia_lsc.lef matches portia_lsc.def
 
-``make eco1-eqcheck`` then proved the resynthesized netlist equal to the patched RTL and ended undecided on the ECO's final netlist, so ``make signoff`` ended with status 2 after 111 minutes::
+The ECO's equivalence step then proved the resynthesized netlist equal to the patched RTL and ended undecided on the ECO's final netlist, so ``make signoff`` ended with status 2 after 111 minutes::
 
-    eqcheck: equivalent (build/eco1/synth/portia_lsc.v)
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    (the equivalence proof of build/eco1/synth/portia_lsc.v passed)
+    (the proof of the ECO's final netlist ended undecided, exit status 2, with no relation found between the registers)
     make signoff exit 2
 
 ``signoff run signoff/portia_lsc.toml --release`` followed on the same build, in ``build/signoff/release-11`` (15 minutes), and ended ``SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` with exit status 0, so both configurations pass the release bars.
