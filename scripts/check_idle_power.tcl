@@ -3,8 +3,9 @@ source scripts/check_kit.tcl
 
 set idle_limit_pct 15.0
 
-# release 1.1 holds the full-load figure 10% under release 1.0's 19.823 mW
-set load_goal_mw 17.84
+# release 2.0 holds release 1.1's energy a pixel: its 17.84 mW (10% under release 1.0's 19.823 mW) scaled from
+# 909 to 800 ps
+set load_goal_mw 20.27
 if {[info exists ::env(CHECK_LOAD_GOAL_MW)]} { set load_goal_mw $::env(CHECK_LOAD_GOAL_MW) }
 set annotation_floor_pct 95.0
 
