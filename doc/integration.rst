@@ -32,7 +32,7 @@ The supplies are VDD and VSS, with no switched domain. The block's mesh has M9 s
 Clocks and resets
 -----------------
 
-``pix_clk`` (1.25 GHz, 800 ps, from revision C) and ``noc_clk`` (800 MHz) are asynchronous to each other, and each has its own tree inside the block. The Liberty views carry the insertion delay of each tree, which the top's tree must balance against. Both resets are asserted asynchronously and released at any time, and each must be held for at least 16 cycles of both clocks while both run. The block synchronizes them itself.
+``pix_clk`` (1.25 GHz, 800 ps, from revision C) and ``noc_clk`` (800 MHz) are asynchronous to each other, and each has its own tree inside the block. The Liberty views carry the insertion delay of each tree, which the top's tree must balance against. From revision C (release 2.0) the block is the 1.25 GHz grade: the functional SDC, the timing models and the port budgets take ``pix_clk`` at 800 ps, and the crossing bounds inside the block are 800 ps. Ports, pin placement, outline, function and the correction latency of 12 cycles equal those of releases 1.3 and 1.4, so the SoC keeps its floorplan, its matched delay around the block and its integration, and runs ``pix_clk`` at up to 1.25 GHz against the same 360 ps port budgets. At 800 ps stream-out can send records a little faster than the NoC side takes them, which matters only with in-frame lines shorter than 32 blocks (interface, section Operating rules). Both resets are asserted asynchronously and released at any time, and each must be held for at least 16 cycles of both clocks while both run. The block synchronizes them itself.
 
 Port budgets
 ------------
@@ -112,7 +112,7 @@ Hand-off views
      - ``portia_lsc.spares.csv``
      - every spare cell for metal-only ECOs, one a line, with its cell, the lower-left corner of its placement in um and its group (columns ``instance``, ``cell``, ``x_um``, ``y_um``, ``group``)
 
-Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
+In release 2.0 the SS models of both modes give ``m_stat_tready`` 6.40 ps less setup slack than flat timing of the block, where the project's check allows 5 ps; every other arc agrees within 3.4 ps, and the TT and FF models within the bound. A top timed on the views therefore sees that port a little tighter than it is. Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
 
 Checks
 ~~~~~~
@@ -137,7 +137,7 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by an 800 ps maximum delay (900 ps before revision C) and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +3.7 ps (release 1.3), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by an 800 ps maximum delay (900 ps before revision C) and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +3.8 ps (release 2.0), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
 
 Spare cells
 ~~~~~~~~~~~

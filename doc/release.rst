@@ -1,10 +1,57 @@
 Releases
 ========
 
+Release 2.0 (revision C, 1.25 GHz)
+----------------------------------
+
+Release 2.0 of Portia-LSC is revision C of the block, the 1.25 GHz speed grade: ``pix_clk`` at 800 ps and the crossing bound at 800 ps, with release 1.4's function, ports, outline and pin placement, so that it replaces the 1.1 GHz part in the SoC's floorplan and integration as it stands. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``. Revision C's RTL is frozen at commit 5200014. Releases 1.3 and 1.4 are rebuilt from their release commits, 4f9f76f and 8628c70.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The statistics switch is in the RTL, model, testbench, tests and design description themselves, and the model and testbench equal the locked copies. The patches in ``eco/eco2/``, the ECO's sign-off configuration and limits, its make rules, scripts and CI steps are retired.
+- ``pix_clk`` at 800 ps and every crossing bound at 800 ps in the functional constraints. No exception inside one clock exists, and the crossing exceptions keep their written reasons; no retimed stage moved one.
+- A trial run of revision B's RTL with the switch at 800 ps gave the worst placed path of each unit (``runs/revision_c_plan.rst``). The one unit that missed, the statistics read-accumulate-write (-15.0 ps), now registers the stored record, the line sums and the address beside the macros when the read returns, and forms the sum in the write cycle, with the same write cycle and data. The correction latency stays at 12 cycles. The plan was reviewed before its RTL (DR-37 to DR-40).
+- Stream-out sends a record in 4.8 ns at 800 ps, a little faster than the NoC side takes one, and the specification and the interface's operating rules say so (DR-37).
+- The goals of release 2.0: standard-cell power at full load at most 20.35 mW and standard-cell area at most 11,016 um2; check-idle-power holds 20.27 mW in its own measure.
+- The make targets of the equivalence proofs carry the step's name (``make equivalence``, ``make equivalence-spare-selftest``), and run records say in words what the proofs showed.
+- ``scripts/unit_paths.tcl`` gives the worst path of each unit and step of a placed or routed database.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - whole sign-off of revc-1 (signoff-14)
+     - 28 checks passed; the record of figures failed, since it compared the new grade's figures with release 1.4's
+   * - whole sign-off of revc-1 with ``--record`` (signoff-15)
+     - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; its figures are in ``runs/signoff.csv``
+   * - ``make checks`` and ``make equivalence-final`` on revc-1
+     - every check passed but check-timing-model, whose SS views of both modes give ``m_stat_tready`` 6.40 ps less setup slack than flat timing against its 5 ps bound; the equivalence checker proved the final netlist equal to the RTL
+
+Figures
+~~~~~~~
+
+The figures are those of the README's release 2.0 column (signoff-14 and ``make checks`` on run revc-1), and ``runs/revision_c.rst`` sets them against release 1.4 with the limit of the grade: the routed layout meets setup at SS down to about 788 ps, and the worst path is search lane 0's squared hue step.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` lists check-timing-model (-6.40 ps at the setup of ``m_stat_tready`` at SS against its 5 ps bound, the view being the pessimistic side), so release 2.0 is not signed off and ``--release`` is refused; the testbench's pending list is empty. The other open items are those of the README: the repair classes, which the mesh write data copies would have cut but which are about those of release 1.4, and the unit regions that were not tried; stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37); the hold margin of the global-route estimate; and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
+
+Views
+~~~~~
+
+``make views`` writes the hand-off views of revision C into ``build/views``: GDS, LEF, the netlist, SPEF and Liberty for SS, TT and FF, the functional and shift SDC, the shift-mode Liberty, and ``portia_lsc.spares.csv``. The functional Liberty and SDC time ``pix_clk`` at 800 ps (integration notes, section Hand-off views).
+
 Release 1.4 (statistics switch)
 -------------------------------
 
-Release 1.4 of Portia-LSC adds the statistics switch to revision B as a metal-only ECO on revision B's routed database. CONTROL bit [1], STATS_OFF, with shadow and active copies like BYPASS, stops the block records of the frames that start with it set, while correction, statistics, search and the best-candidate record go on (specification, section Statistics switch; interface, sections Register write, Record order and Resets). Revision B's RTL, constraints and limits are frozen and ``make`` still rebuilds revision B from its own scripts. The RTL, model, testbench, self-test and run-list changes are patches in ``eco/eco2/``, which ``make`` applies to a copy in ``build/eco2/src``. ``make signoff`` builds revision B and the ECO and signs off both configurations with the project's checks on both layouts, and ``signoff run signoff/portia_lsc_eco2.toml --release`` applies the release bars to the ECO.
+Release 1.4 of Portia-LSC adds the statistics switch to revision B as a metal-only ECO on revision B's routed database. It is rebuilt from its release commit, 8628c70, where the files named below stand. CONTROL bit [1], STATS_OFF, with shadow and active copies like BYPASS, stops the block records of the frames that start with it set, while correction, statistics, search and the best-candidate record go on (specification, section Statistics switch; interface, sections Register write, Record order and Resets). Revision B's RTL, constraints and limits are frozen and ``make`` still rebuilds revision B from its own scripts. The RTL, model, testbench, self-test and run-list changes are patches in ``eco/eco2/``, which ``make`` applies to a copy in ``build/eco2/src``. ``make signoff`` builds revision B and the ECO and signs off both configurations with the project's checks on both layouts, and ``signoff run signoff/portia_lsc_eco2.toml --release`` applies the release bars to the ECO.
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,7 +96,7 @@ Views
 Release 1.3 (revision B)
 ------------------------
 
-Release 1.3 of Portia-LSC is revision B of the block, at commit 4f9f76f. Release 1.2's sources are the block's own, DR-26 is fixed in the RTL, and spare cells are designed into the layout. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``. The RTL of revision B is frozen at commit beb7d61, and the outline of the first RTL freeze (commit 8545bb1) is held.
+Release 1.3 of Portia-LSC is revision B of the block, at commit 4f9f76f, from which it is rebuilt. Release 1.2's sources are the block's own, DR-26 is fixed in the RTL, and spare cells are designed into the layout. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``. The RTL of revision B is frozen at commit beb7d61, and the outline of the first RTL freeze (commit 8545bb1) is held.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

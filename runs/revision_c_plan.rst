@@ -143,6 +143,6 @@ The register beside the statistics macros closed the read-accumulate-write path:
 
 The mesh write data copies did what they were for: 1,404 fewer slew repair cells, since each copy net reaches four macros of one class. But the netlist with them took synthesis's medium-effort build, which its estimate rated 1.5% better, and in that build the adders of the statistics write cycle came out as ripple adders (29 levels, -47.4 ps at global route). Placement's repair then spent 13,497 buffers on 71 ends after sizing, and the layout held 12,909 setup repair cells against 3,867. Run revc-3 took buffering out of the placement's repair for the same netlist and ended worse at global route. The copies are not in revision C, and DR-40 records why.
 
-Placement density moved neither slack nor area for the better: 0.55 spread the cells over the empty west and south corners at 109 um2 more area and no better slack, and 0.75 left 10 ps less slack at global route. The stock 0.65 stays.
+Placement density moved neither slack nor area for the better: 0.55 took the cells about 15 um further into the empty west (the west edge of the placed cells moved from about 52 um to 37 um) at 109 um2 more area and no better slack, and 0.75 left 10 ps less slack at global route. The stock 0.65 stays.
 
 The clock tree stage reads worst in every run (-44 to -92 ps), and the repair at global route recovers it. In revc-1 the worst path there runs from the statistics unit's sums (``u_stats.sums_red[4]``) to the search unit's logarithm step (``u_search.sums_mantissa_1[6]``), between two root-gated regions, at -89.9 ps before the stage's repair.

@@ -484,3 +484,75 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,243
      - release.rst
+   * - revc-trial
+     - placement at 800 ps, revision B's RTL with the switch (d0daecc)
+     - -15.0
+     - -21.3
+     - -12.7 (before hold repair)
+     - -
+     - -
+     - 9,728
+     - revision_c_plan.rst
+   * - revc-1
+     - ECO stage at 800 ps, register beside the statistics macros (5200014)
+     - +6.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,408
+     - revision_c_plan.rst, revision_c.rst
+   * - revc-2
+     - ECO stage, revc-1 with the mesh write data copies (set aside)
+     - -8.8
+     - -30.0
+     - +5.2
+     - 0
+     - 0
+     - 10,782
+     - revision_c_plan.rst
+   * - revc-3
+     - global route, revc-2 with placement repair without buffering (set aside)
+     - -18.1
+     - -690.2
+     - +6.1
+     - -
+     - -
+     - 10,366
+     - revision_c_plan.rst
+   * - revc-d55
+     - global route, revc-1 at placement density 0.55 (set aside)
+     - +10.4
+     - 0
+     - +6.1
+     - -
+     - -
+     - 10,509
+     - revision_c_plan.rst
+   * - revc-d75
+     - global route, revc-1 at placement density 0.75 (set aside)
+     - +0.1
+     - 0
+     - +6.1
+     - -
+     - -
+     - 10,464
+     - revision_c_plan.rst
+   * - signoff-14
+     - whole sign-off of revc-1
+     - +12.3 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,408
+     - revision_c.rst (28 passed, record failed against release 1.4)
+   * - signoff-15
+     - whole sign-off of revc-1 with ``--record``
+     - +12.3 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,408
+     - revision_c.rst (SIGNOFF PASS, 28 passed)
