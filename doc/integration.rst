@@ -64,7 +64,7 @@ The block meets its ports with the budgets below, counted from the mean clock ar
 Scan
 ----
 
-Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. The ``pix_clk`` chains also hold the 69 spare flops (section Spare cells), whose D is tied low, so in shift mode they pass their chain's data like any other flop. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
+Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. The ``pix_clk`` chains also hold the spare flops (65 in revision C, section Spare cells), whose D is tied low, so in shift mode they pass their chain's data like any other flop. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
 
 Hand-off views
 --------------
@@ -146,6 +146,6 @@ The block carries groups of spare cells for fixes in metal alone (Portia-LSC spe
 
 A metal-only ECO picks the groups nearest to the logic that it changes, lifts each used input off its group's tie net and connects it to the function's nets, and connects the used outputs, all by wiring alone. A spare flop is already clocked from a leaf net of the ``pix_clk`` tree and sits in a scan chain with ``scan_en`` on SE, so a fix that uses it keeps the clock and the chain as they are and takes only its D and QN. QN keeps driving the next flop's SI as well, so the chain stays whole. The changed nets are then routed again, the GDS is merged anew, and the ECO is signed off under the block's own constraints. Unused spares keep their tie. No base layer changes, since every spare is placed, locked and powered with the layout.
 
-Release 1.4 is such an ECO (``runs/eco2.rst``). It uses 114 spare cells of 32 groups, and the spare list of its views marks each used cell (column ``used``); ``eco/eco2/spares.csv`` gives the signal that each implements. What it found applies to any later one. The groups stand 28 um apart, and an x1 spare output or a spare flop's QN reaches the 80 ps slew limit at about 25 um of wire, so a signal crosses to the next group through that group's BUFx2, and a weak net of the block is tapped through a spare buffer beside its driver. A spare flop that implements a register of another root gate's region takes that region's leaf net, since the equivalence proof pairs next-state functions under each gate's enable; release 1.4 moved five clock pins for that, and kept the scan links into and out of the moved flops in hold with spare gates. The direct proof of a netlist with used spare flops runs on a copy in which those flops carry the names of the registers that they implement. After release 1.4, 37 groups are complete and unused, and the ECO changed the masks of V1 and M2 to V6 and M7, since the router routes the touched nets on every signal layer.
+Release 1.4 was such an ECO on revision B (``runs/eco2.rst``, rebuilt from commit 8628c70). It used 114 spare cells of 32 groups, and the spare list of its views marked each used cell (column ``used``). In revision C the statistics switch is in the RTL and every spare is unused again. What release 1.4 found applies to any later ECO. The groups stand 28 um apart, and an x1 spare output or a spare flop's QN reaches the 80 ps slew limit at about 25 um of wire, so a signal crosses to the next group through that group's BUFx2, and a weak net of the block is tapped through a spare buffer beside its driver. A spare flop that implements a register of another root gate's region takes that region's leaf net, since the equivalence proof pairs next-state functions under each gate's enable; release 1.4 moved five clock pins for that, and kept the scan links into and out of the moved flops in hold with spare gates. The direct proof of a netlist with used spare flops runs on a copy in which those flops carry the names of the registers that they implement. That ECO changed the masks of V1 and M2 to V6 and M7, since the router routes the touched nets on every signal layer. Revision C has 65 complete groups, with every register within 16.61 um of one.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.

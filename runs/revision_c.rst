@@ -127,7 +127,7 @@ What failed first
 
 - The trial's read-accumulate-write path (-15.0 ps placed) led to the register beside the macros.
 - The mesh write data copies (revc-2) and placement repair without buffering (revc-3) were worse at global route, and no run was routed on them.
-- check-timing-model failed at SS in both modes: the Liberty view gives ``m_stat_tready`` 138.46 ps of setup slack and flat timing of the final netlist with the same SPEF 144.86 ps, 6.40 ps apart against the 5 ps bound (TT -3.37 ps, FF -2.10 ps, every other port within 1.9 ps). The worst flat path runs from the port through the output slice's enable tree and four slow cells (OA332, OA331, OA211, AO32, 46 to 56 ps each) into ``u_stat_out.m_stat_tdata``, 467 ps in all. The router's own flat timer reads 141.03 ps on it, mostly from the AO32 and OA cells (up to 3.2 ps a cell), so most of the gap lies between the two timers' delay calculation and the rest in the model writer. A view written with the case on ``scan_en`` kept gave the same arc, and OpenROAD's model writer, tried in its place, left out the uncertainty and derates (about +25 ps at most ports). Release 1.4's views read +0.97 ps at this port. The miss stands in ``signoff/pending``, and the view errs on the safe side.
+- check-timing-model failed at SS in both modes: the Liberty view gives ``m_stat_tready`` 138.46 ps of setup slack and flat timing of the final netlist with the same SPEF 144.86 ps, 6.40 ps apart against the 5 ps bound (TT -3.37 ps, FF -2.10 ps, every other port within 1.9 ps). The worst flat path runs from the port through the output slice's enable tree and four slow cells (OA332, OA331, OA211, AO32, 46 to 56 ps each) into ``u_stat_out.m_stat_tdata``, 467 ps in all. The router's own flat timer reads 141.03 ps on it, mostly from the AO32 and OA cells (up to 3.2 ps a cell), so most of the gap lies between the two timers' delay calculation and the rest in the model writer. A view written with the case on ``scan_en`` kept gave the same arc, and OpenROAD's model writer, tried in its place, came out 24 to 32 ps optimistic at most input ports. Release 1.4's views read +0.97 ps at this port. The miss stands in ``signoff/pending``, and the view errs on the safe side.
 - ``make checks`` on revc-1 failed check-idle-power on release 1.1's full-load goal of 17.84 mW (18.270 mW). The check now holds release 2.0's goal, the same energy a pixel: 20.27 mW in its own measure, 20.35 mW in sign-off's.
 - A BUILD folder given on make's command line leaves the functional SDC's ``source build/grade/grade.tcl`` pointing at another folder, and synthesis then ran without the grade (a first trial of the full flow, set aside). Every run here used a separate checkout with its own ``build`` link.
 
