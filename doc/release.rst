@@ -30,6 +30,10 @@ Verdicts
      - 28 checks passed; the record of figures failed, since it compared the new grade's figures with release 1.4's
    * - whole sign-off of revc-1 with ``--record`` (signoff-15)
      - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; its figures are in ``runs/signoff.csv``
+   * - ``make signoff`` at 074cd3d (run release-6)
+     - SIGNOFF PASS, 29 checks passed (the record of figures among them), frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` passed every check but check-timing-model (the miss below), and ``make equivalence-final`` proved the final netlist; ``make signoff`` ended with status 2. The layout is revc-1's byte for byte
+   * - ``signoff run signoff/portia_lsc.toml --release`` (run release-6)
+     - SIGNOFF PASS, 29 checks passed, the same five not applicable; exit status 0. The bars take no row of the project's own checks from ``signoff/pending``, so they do not make the release signed off
    * - ``make checks`` and ``make equivalence-final`` on revc-1
      - every check passed but check-timing-model, whose SS views of both modes give ``m_stat_tready`` 6.40 ps less setup slack than flat timing against its 5 ps bound; the equivalence checker proved the final netlist equal to the RTL
 
@@ -41,7 +45,7 @@ The figures are those of the README's release 2.0 column (signoff-14 and ``make 
 Open items
 ~~~~~~~~~~
 
-``signoff/pending`` lists check-timing-model (-6.40 ps at the setup of ``m_stat_tready`` at SS against its 5 ps bound, the view being the pessimistic side), so release 2.0 is not signed off and ``--release`` is refused. No testbench item is open, and ``tb/pending`` is removed, since sign-off keeps one list of open items. The other open items are those of the README: the repair classes, which the mesh write data copies would have cut but which are about those of release 1.4, and the unit regions that were not tried; stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37); the hold margin of the global-route estimate; and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
+``signoff/pending`` lists check-timing-model (-6.40 ps at the setup of ``m_stat_tready`` at SS against its 5 ps bound, the view being the pessimistic side), so release 2.0 is not signed off, although ``--release`` passed, since its bars take no row of the project's own checks. No testbench item is open, and ``tb/pending`` is removed, since sign-off keeps one list of open items. The other open items are those of the README: the repair classes, which the mesh write data copies would have cut but which are about those of release 1.4, and the unit regions that were not tried; stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37); the hold margin of the global-route estimate; and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
 
 Views
 ~~~~~

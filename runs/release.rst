@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Release 2.0 (run release-6)
+---------------------------
+
+The release run release-6 started from a clean clone of commit 074cd3d, with an empty build folder and an empty HOME, and ran ``make signoff`` at eight threads (81 minutes): synthesis, the layout stages, the views, the whole sign-off, ``make checks`` and ``make equivalence-final``. Its ``7_eco.def`` and ``7_eco.v`` are run revc-1's byte for byte, so its figures are those of signoff-14 and signoff-15. ``signoff run signoff/portia_lsc.toml --release`` then ran on the same build in ``build/signoff/release``.
+
+The whole sign-off, with the record of figures that signoff-15 kept::
+
+    PASS  slack        36 of 36 items passed, 262 s
+    PASS  power        4 of 4 items passed, 1089 s
+    PASS  ir           2 of 2 items passed, 1187 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks and proof::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 9.99 (limit 28)
+    full load 18.270 mW, idle 0.860 mW, idle_power_pct 4.7 (limit 15)
+    RESET X PASS
+    SCAN SHIFT PASS
+    check-spares: 65 complete groups, every register within 20 um of one
+    MISS timing_model SS setup m_stat_tready noc_clk: -6.40 ps
+    check-timing-model: portia_lsc_tt.lib within 5 ps of flat timing at TT
+    check-timing-model: portia_lsc_ff.lib within 5 ps of flat timing at FF
+    MISS timing_model shift SS setup m_stat_tready noc_clk: -6.40 ps
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    (the equivalence proof of build/flow/7_eco.v passed)
+    make_signoff_rc=2
+
+Every check passed but check-timing-model, whose miss is the one listed in ``signoff/pending`` (``runs/revision_c.rst``), so ``make signoff`` ended with status 2.
+
+The release bars::
+
+    PASS  slack        36 of 36 items passed, 468 s
+    PASS  gatesim      24 of 24 items passed, 1485 s
+    PASS  drc          3 of 3 items passed, 1886 s
+    PASS  mutants      2 of 2 items passed, 1917 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+
+The release bars ran every check again on the same build (32 minutes) and passed, exit status 0. They take no row of the project's own checks from ``signoff/pending``, so the miss of check-timing-model did not stop them, and release 2.0 stays not signed off because ``make signoff`` failed on it.
+
+A first attempt at this run, from commit 3d9c4e3, was stopped during synthesis, when the CI run of the same commit showed that sign-off refuses a project with both ``tb/pending`` and ``signoff/pending``. A second one, from commit 709636d, was stopped during its release bars, because a make process of the first attempt had survived the stop, failed in its synthesis within the run's first minute and wrote its failure into the second attempt's log. Commit 074cd3d adds only document changes to 709636d, and release-6 ran with no other process of the project on the machine but the CI run of the same commit.
+
 Release 1.4 (run release-5)
 ---------------------------
 

@@ -49,10 +49,10 @@ The correction latency stays at 12 cycles. No step of the correction lanes misse
      - Cause
      - Fix
    * - statistics read-accumulate-write
-     - the macro's clock to output (240 ps with derate) and a 31-bit add in one cycle into ``write_record``
+     - the macro's clock to output (248.5 ps with the derate, DR-38) and a 31-bit add in one cycle into ``write_record``
      - a register beside the macros: the stored record (after the first-write select), the line sums, the column's B-line bit and the address are registered when the read data returns, and the adders run in the write cycle straight into ``wd_in``. The write keeps its cycle, address and data, so the schedule, the acceptance of a block end, stream-out's wait and the short-line rule are unchanged. ``write_record`` (197 bits) gives way to ``write_stored`` (197) and the sums (88).
    * - mesh write data (repair, not timing)
-     - 64 nets each drive the ``wd_in`` pin of all 16 mesh macros in both rows, 353 um of span, and take about 2,000 of the layout's slew repair buffers (32 buffers or inverters each in run revc-1)
+     - 64 nets each drive the ``wd_in`` pin of all 16 mesh macros in both rows, 353 um of span, and take about 2,000 of the layout's slew repair buffers (29 to 34 buffers or inverters each in run revc-1)
      - one copy of the write data register for each parity class (4 x 64 flops), each driving only the four macros of its class, which stand together. The copies load in the same cycle as the register they replace, so writes keep their slot. Tried in run revc-2 and not taken (below).
    * - search lanes
      - the coordinate multiply after the camera select of the pass, 20 levels; 170 ends within 5%

@@ -556,3 +556,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,408
      - revision_c.rst (SIGNOFF PASS, 28 passed)
+   * - release-6
+     - ``make signoff`` from a clean clone of 074cd3d, the project's checks, and the release bars
+     - +12.3 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 10,408
+     - release.rst (SIGNOFF PASS, 29 passed; check-timing-model missed; bars passed)
