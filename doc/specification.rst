@@ -284,7 +284,9 @@ Control registers use a synchronous reset, because no ASAP7 scan flop has an asy
 
 ``noc_rst_n`` alone resets the NoC domain (read pointer, output buffer, synchronizers) and, through its pixel-domain synchronizer, the FIFO's write pointer. While the synchronized reset is asserted in the pixel domain, every record is dropped and counted, and the next record written carries the count. A block record of a frame with STATS_OFF set is neither written nor counted (added in release 1.4).
 
-The output buffer of the NoC side loads a whole record from the FIFO in one cycle, and the FIFO's write side publishes a record only after all four of its words are written. A record is therefore never split, and no partial record can be left in the buffer.
+The output buffer of the NoC side has two parts: a record buffer, which loads a whole record from the FIFO in one cycle, and a two-entry beat queue in front of the pins, into which the record buffer moves one word in each cycle in which the queue has room. The record buffer takes the next record in the cycle in which it moves its last word on, and the FIFO's write side publishes a record only after all four of its words are written. A record is therefore never split, and no partial record can be left in the buffer.
+
+From release 2.0.1 ``m_stat_tready`` drives one register, through buffers only, and no other logic. A beat taken at a clock edge leaves the queue in the following cycle, in which the registered ``m_stat_tready`` and the registered ``m_stat_tvalid`` of the cycle before select the queue's next entry for the pins. The ``m_stat`` outputs are therefore driven through the queue's selection rather than straight from registers. The stream still carries one beat in every ``noc_clk`` cycle while ``m_stat_tready`` is high, and a record reaches the pins two ``noc_clk`` cycles after the FIFO shows it, one cycle later than in release 2.0. The change was made because the port's path through the output buffer's load enables (467 ps) was timed 6.4 ps apart by the timing model and by flat timing (release notes, section Release 2.0.1).
 
 Minimum reset length. The reset must reach every register through its three-stage synchronizer (3 cycles), open the root gates (2 cycles) and apply the synchronous reset at a gated edge (1 cycle). The other domain's synchronizer and the Gray pointer synchronizers of the FIFO need 3 further cycles of their clock to settle to the cleared pointers. Each reset is therefore held for at least 16 cycles of both clocks, about twice that sum.
 
