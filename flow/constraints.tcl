@@ -20,6 +20,17 @@ if {[llength $unmatched] > 0} {
   error "[llength $unmatched] constraint queries match nothing in $::env(FUNC_SDC)"
 }
 
+# the port budgets count from the clock edge until the tree is built and from the mean clock arrival after it, so the
+# bound from pix_rst_n into the noc_clk synchronizer loses pix_clk's insertion (at most 350 ps) once the tree is
+# in. Before the tree the stages work to the bound that it will have then, because placement that saw 415 ps for
+# this 155 um path left it 129 ps short after the tree, and the repairs then held back on every other path.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set reset_sync [get_cells {*u_sync_pix_reset_noc*stage_reg[0]*}]
+  if {[llength $reset_sync] != 1} { error "no single first stage of the pix_rst_n synchronizer in noc_clk" }
+  set_max_delay [expr {[get_property [get_clocks pix_clk] period] - 350}] -ignore_clock_latency \
+    -from [get_ports pix_rst_n] -to $reset_sync
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 # wire parasitics

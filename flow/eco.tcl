@@ -183,6 +183,19 @@ if {$started} {
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
     set_case_analysis 0 [get_ports scan_en]
     set edits [lsort -unique [concat $edits [route_changes]]]
+    extracted_parasitics 7_eco_routed
+  }
+
+  # setup repair times the nets that it changes by their estimate, and a statistics write pin that it left at
+  # its margin came out 22 ps short once those nets were routed, so the routed layout gets up to two more rounds
+  for {set round 1} {$round <= 2 && [worst_slack max ss] < 0} {incr round} {
+    puts [format "setup on the routed wires, round %d: %.1f ps" $round [worst_slack max ss]]
+    remove_fillers
+    snapshot
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+    set edits [lsort -unique [concat $edits [route_changes]]]
+    extracted_parasitics 7_eco_routed
   }
 }
 
