@@ -73,6 +73,11 @@ foreach folder [dict get $options -read_dirs] {
 }
 read_sdc {*}$read_dirs [dict get $options -sdc]
 
+# the statistics macros hang below their wrapper gates, so after the tree their clock comes about 60 ps before that
+# of the registers that write them, which the ideal clocks of synthesis leave out. Built without this margin, the
+# write adders missed by 22 to 47 ps after layout in three builds out of four.
+set_path_margin -to [get_pins {u_stats.g_part*.u_ram.u_macro/wd_in*}] 60
+
 # high effort also builds at medium effort and keeps the better netlist
 # the stages and hints guide the equivalence check, including the inferred clock gates
 synthesize -effort high -stages [file join $out_dir stages]
