@@ -182,7 +182,7 @@ Access rules:
 Statistics records
 ~~~~~~~~~~~~~~~~~~
 
-The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. A record read returns one cycle after it is issued. The stored record (zero for a column's first accumulation in the row), the line sums and the address are then registered beside the macros, and the sum is formed in the next cycle straight into the macros' write data, so the macros' clock to output and the adders fall in different cycles (revision C). The write keeps the cycle, address and data that it had in revision B. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
+The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. A record read returns one cycle after it is issued. The stored record (zero for a column's first accumulation in the row), the line sums and the address are then registered beside the macros, and the sum is formed in the next cycle straight into the macros' write data, so the macros' clock to output and the adders fall in different cycles (revision C). From release 2.0.1 the line sums are registered already steered to the fields of their Bayer row (the other row's fields take zero), so the write cycle holds the adders alone and no select of about 170 loads. The write keeps the cycle, address and data that it had in revision B. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
 
 Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record every six cycles, four word writes and two idle cycles. At 800 ps that is 4.8 ns a record, a little faster than the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high, so records gather in the FIFO while a row streams out. With in-frame lines of at least 32 blocks no more than three of the FIFO's eight records are in use. Shorter lines can end rows closely enough to fill the FIFO, and a record is then dropped and counted although ``m_stat_tready`` is high (interface, section Operating rules). A row leaves in about 230 cycles (184 ns), and its search pass ends within 320 cycles, before the next line of a full-width frame (at least 512 cycles) reaches the same column.
 
