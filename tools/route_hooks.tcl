@@ -1,16 +1,18 @@
 # clock trunks: the router's own per-net layer range
-# a trunk net is reached from a clock port through buffers, inverters and the root clock gates (u_gate_*),
-# and every load on it is one of those; nets that reach a register, a macro or an inferred gate are leaves
+# a trunk net is reached from a clock port through buffers, inverters and root clock gates, and every load on it is
+# one of those; a root gate is the first clock gate below a port, as the clock-layer check counts it, so on
+# noc_clk, which has no gate of the plan, the gates that synthesis infers for the output buffer are root gates.
+# Nets that reach a register, a macro or a lower gate are leaves.
 proc clock_trunk_layers {layers} {
   set block [ord::get_db_block]
   set front {}
   foreach port {pix_clk noc_clk} {
-    lappend front [[$block findBTerm $port] getNet]
+    lappend front [list [[$block findBTerm $port] getNet] 0]
   }
   set trunks {}
   set seen {}
   while {[llength $front] > 0} {
-    set net [lindex $front 0]
+    lassign [lindex $front 0] net below_gate
     set front [lrange $front 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
@@ -20,10 +22,12 @@ proc clock_trunk_layers {layers} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set root_gate [expr {[string match ICG* $master] && [string match *u_gate_* [$inst getName]]}]
+      set root_gate [expr {[string match ICG* $master] && !$below_gate}]
       if {[regexp {^(BUF|INV)} $master] || $root_gate} {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$below_gate || $root_gate}]]
+          }
         }
       } else {
         set trunk 0
