@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/instances.mk
 include scripts/correlation.mk
 include tests/mutants.mk
+include tests/units.mk
 
 .PHONY: all lock-bench model-selftest early mutants coverage signoff ci clean
 
