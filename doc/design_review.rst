@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Rows DR-41 to DR-47 come from the review of release 2.0.1's output buffer on the NoC side (commit 5778b71), in which ``m_stat_tready`` drives one register and a two-entry beat queue selects the beat at the pins. Its reviewer had no part in the change and ran release 2.0's NoC side and the change's side by side in a directed bench that holds the top level's reset synchronizers and ``m_stat_tvalid`` gate: back-pressure of 1 to 7 cycles on each beat of a record, a sink that waits for valid, ``m_stat_tready`` toggling in both phases and at random, ``noc_rst_n``, ``pix_rst_n`` and both in each beat with records written as early as the release allows, a whole record held through ``pix_rst_n`` after 0 to 7 beats taken, the FIFO filled under back-pressure and drained, and resets of 16 to 24 cycles of both clocks at random times, also from random start states. The bench found each of five faults planted in a copy of the change. The whole block was compared with release 2.0's in four states over the locked testbench's twelve runs at two seeds and six settings of ``m_stat_tready`` (288 runs), and over 70 pairs of runs of a block bench with random line lengths, cameras, back-pressure and resets. No run broke the protocol, split a record or changed its content or order. With ``m_stat_tready`` held high the record streams were equal, the change's one ``noc_clk`` cycle later. They differed only in which records a full FIFO dropped (every record still sent or counted), in which records a reset cut, and after ``pix_rst_n``, where the change also sends the record that stands whole in its record buffer. The layout rows come from full layout runs of release 2.0, of the change and of three patched versions. Row DR-48 comes from the review of release 2.0.1's statistics write stage (commit b8575b2), which registers the line sums already steered to the fields of their Bayer row. Its reviewer had no part in the change and compared the whole block with that of commit 5778b71 side by side, every output port and every pin of the four statistics macros in every cycle, over the locked testbench's runs at 909 and 800 ps with ten more seeds each, runs with ``pix_rst_n`` pulled low around block ends, and 40 runs with a camera change on every line, blocks of 32 to 128 pixels and dark-green pixels, and the two statistics units alone over 160 million cycles with block ends 1 to 8 cycles apart, first accumulations, records read again right after their own write, stream-out and best-candidate reads against accumulations, fields that wrap, and resets in the cycle of the read's return, of the write and right after it. No output or macro pin differed in any cycle, and the change adds no register with a reset, so it showed no fault. Its equality with the previous RTL rests on these simulations, since the equivalence checker did not decide it. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,43 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - The next placement was to count both. In run revc-2 the layout with the copies held 1,404 fewer slew repair cells and 467 more hold buffers than run revc-1, but the netlist with them took synthesis's medium-effort build, whose statistics write adders missed by 47 ps at global route. The copies were not taken into revision C.
      - runs revc-1 and revc-2 (``runs/revision_c_plan.rst``)
+   * - DR-41
+     - Both resets held for 16 cycles of both clocks with the streams idle (``make check-reset-x``): ``m_stat_tlast`` and ``m_stat_tuser`` are unknown in all 127 ``noc_clk`` samples of the window, where release 2.0 passes. The beat queue's user and last registers had no reset, and the pins show the head entry while the queue is empty. The locked testbench reads these outputs only with ``m_stat_tvalid`` high, and CI did not run the check, so the change's bench run passed.
+     - medium
+     - The NoC reset clears the record buffer's user bits and loads both queue entries from the record buffer, so their user and last bits are known from the reset on and the queue registers keep no reset (commit 80bcf58). A plain reset on the queue registers was tried first and gave DR-43. ``make check-reset-x`` and its self-test were added to CI.
+     - ``make check-reset-x`` (in CI); ``make stat-out-bench``
+   * - DR-42
+     - ``make eco`` on the change (48,156 synthesized cells, 861 more than release 2.0) ends at the ECO stage with setup at SS of -19.8 ps on ``pix_clk`` (``u_stats.write_b_line`` into ``wd_in[4]`` of statistics macro 3) and -121.8 ps on the crossing bound (``pix_rst_n`` into the NoC side's synchronizer, eight cells in 199 ps where release 2.0 has three cells and 62 ps). Release 2.0's RTL through the same commands gives run revc-1's figures exactly. The ``noc_clk`` paths keep more than 20 ps in every run, so the failing paths lie outside the new logic and follow from another synthesis of the whole block.
+     - medium
+     - Placement works to the crossing bound that the tree leaves (``flow/constraints.tcl``); the ECO stage repairs setup on the routed wires once more; the statistics write stage registers its steered sums (commit b8575b2, DR-48); synthesis times the statistics macros' write data with 60 ps for their early clock (``tools/README.rst``). Release 2.0.1 is taken only with a layout of its own that passes sign-off.
+     - runs r201-1 to r201-8 (``runs/release_2_0_1.rst``); sign-off slack
+   * - DR-43
+     - Case worked for the change, and a fault of the first fix for DR-41. The change's own layout passes ``check-timing-model`` in both modes at every corner (``m_stat_tready`` within +1.08 ps), so it reaches its aim. With a reset on the queue's user and last registers synthesis builds the user and last select from AO32 cells, one of the cells on which the two timers parted in release 2.0, where the change keeps OAI22 on every output, and those layouts miss at SS in both modes on the minimum clock to output of ``m_stat_tuser[0]`` to ``[2]`` (-5.66 to -9.51 ps against the 5 ps bound).
+     - low
+     - The fix of DR-41 keeps the queue registers free of reset, and synthesis keeps OAI22 on every output.
+     - ``make check-timing-model`` on each layout
+   * - DR-44
+     - Case worked. 1,250 ps less 680 ps of output delay and 27 ps of uncertainty leaves 543 ps from the mean clock arrival to the pins. The output path is now the registered ready, the head bit's select logic, the select net to 69 multiplexers, the multiplexer and the port buffer: 415.5 ps at SS with derates in the change's layout (clock to output 69.3, select logic 103.7, three buffer levels of the select net 161.0, multiplexer 22.9, port buffer 55.3), which leaves +112.9 ps. Release 2.0's outputs came straight from registers (+311.3 ps), so the change spends about 190 ps of the ports' margin, most of it on the select net.
+     - none
+     - None, since every output keeps more than 110 ps.
+     - sign-off slack (``noc_clk``)
+   * - DR-45
+     - Case worked. With 0 ps of minimum input delay from the mean clock arrival and 8 ps of hold uncertainty, ``m_stat_tready`` must reach ``ready_seen`` about 26 ps after the mean arrival at FF (the register's clock about 12 ps late, hold time about 6 ps). The port buffer alone gives 19 to 21 ps, so each layout's hold repair adds one buffer. Release 2.0 held +18.3 ps with no buffer, since the port reached its registers through the enable logic.
+     - none
+     - None. The hold buffer is one of the buffers that the specification allows on this input, and hold repair places it in every layout.
+     - sign-off hold at FF
+   * - DR-46
+     - Case worked. DR-37's directed bench was not kept, so both figures were measured again on release 2.0's RTL and on the change with ``m_stat_tready`` high. Camera 0 with grid 32 x 1 and single-beat in-frame lines every 196 cycles, 16 frames of 24 lines back to back, drops 195 of 12,304 records, the first in row 11 of frame 0, and loses no row (a pitch of 195 cycles gives 256, 197 gives 133, and 193 loses rows to stream-out). Four cameras in turn with 512-beat lines and grid 32 x 1 fill at most 3 of the FIFO's 8 records. Both figures are equal on both RTLs, and so are the record streams, since the NoC side takes records from the FIFO in the same cycles.
+     - none
+     - None. DR-37's 203 of 12,816 came from a stimulus that was not recorded.
+     - the review's block bench (rows at a pitch of 196 cycles, and four cameras)
+   * - DR-47
+     - The specification's section Resets gives the reason for the change by reference to the release notes, section Release 2.0.1, which the release notes did not have.
+     - low
+     - The release notes have the section, with the change, its reason and its figures.
+     - this review
+   * - DR-48
+     - No run of the locked testbench gives a line a ratio sum of 2^21 or more or a square sum of 2^24 or more (largest 1,852,138 and 13,230,687, both in run ``extreme_values``), so the top bits of ``write_ratio_a``, ``write_ratio_b``, ``write_square_a`` and ``write_square_b`` are never set. A copy of b8575b2 with ``write_square_a`` cut to 24 bits passes all 12 runs. With blocks of up to 128 pixels and dark-green pixels the line sums reach 4,128,705 and 33,029,136, and the cut copy then differs from 5778b71 in 37 of 40 runs.
+     - low
+     - No RTL change, since the new registers are full width and matched 5778b71 in every cycle. A later change of the write stage is compared with the previous RTL side by side with blocks of 128 pixels and saturated ratios, because the locked testbench cannot show a lost top bit.
+     - this review's side-by-side benches (statistics units alone, 16 runs of 10 million cycles; whole block, 40 runs with a camera change on every line)
