@@ -60,7 +60,7 @@ The scan path column counts instances on the scan links and the scan enable colu
      - 0
      -
      - synthesis, placement
-   * - slew and capacitance repair (``load_slew``)
+   * - slew and capacitance repair (``load_slew``, and ``wire`` for a repeater on a long wire)
      - 991
      - 86
      - 363

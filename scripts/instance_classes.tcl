@@ -105,7 +105,7 @@ set classes {
   placement_repair "global placement" {$kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name] && $early}
   spares "global placement" {[regexp {^spare_[0-9]{3}_} $name]}
   tie_cells "synthesis, placement" {$kind eq "tie" && ![string match spare_* $name]}
-  limit_repair "placement to eco" {$kind in {buffer inverter} && [regexp {^load_slew[0-9]+$} $name]}
+  limit_repair "placement to eco" {$kind in {buffer inverter} && [regexp {^(load_slew|wire)[0-9]+$} $name]}
   setup_repair "placement, clock tree" {$source eq "TIMING" && !$early &&
     (($kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name]) ||
      ($kind in {logic buffer inverter} && [regexp {^remap[0-9]+$} $name]))}
