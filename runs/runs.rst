@@ -565,3 +565,93 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,408
      - release.rst (SIGNOFF PASS, 29 passed; check-timing-model missed; bars passed)
+   * - r201-1
+     - ECO stage, NoC output buffer with registered ready (5778b71), release 2.0's flow
+     - -121.8
+     - -504.2
+     - +5.1
+     - 0
+     - 0
+     - 10,679
+     - release_2_0_1.rst
+   * - r201-2
+     - ECO stage, placement to the crossing bound after the tree
+     - -21.8
+     - -21.8
+     - +5.3
+     - 0
+     - 0
+     - 10,533
+     - release_2_0_1.rst
+   * - r201-3
+     - ECO stage, setup repaired on the routed wires
+     - -7.6
+     - -7.6
+     - +5.3
+     - 0
+     - 0
+     - 10,533
+     - release_2_0_1.rst
+   * - r201-4
+     - ECO stage, steered write sums (b8575b2)
+     - -26.8
+     - -61.5
+     - +5.2
+     - 0
+     - 0
+     - 10,721
+     - release_2_0_1.rst
+   * - r201-5
+     - ECO stage, 60 ps synthesis margin on the statistics write pins
+     - +1.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,474
+     - release_2_0_1.rst
+   * - r201-6
+     - ECO stage, clock trunk rule of the route hook
+     - +6.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,476
+     - release_2_0_1.rst
+   * - r201-7
+     - ECO stage, reset on the queue's user and last bits (fdbb917)
+     - +4.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,230
+     - release_2_0_1.rst
+   * - r201-8
+     - ECO stage, queue loaded at the NoC reset (80bcf58)
+     - -1.0
+     - -1.0
+     - +5.2
+     - 0
+     - 0
+     - 10,267
+     - release_2_0_1.rst
+   * - signoff-16
+     - whole sign-off of r201-5
+     - +6.6 (func SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 10,474
+     - release_2_0_1.rst (28 passed, record failed against release 2.0)
+   * - signoff-19
+     - whole sign-off of r201-8 with ``--record``
+     - +3.6 (func SS)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 10,267
+     - release_2_0_1.rst (SIGNOFF PASS, 28 passed)

@@ -1,23 +1,23 @@
 name,figure,value
-portia_lsc,bench_cycles,34329
-portia_lsc,bench_idle_end_ns,27450.8
-portia_lsc,bench_idle_start_ns,25350.8
+portia_lsc,bench_cycles,34330
+portia_lsc,bench_idle_end_ns,27451.6
+portia_lsc,bench_idle_start_ns,25351.6
 portia_lsc,bench_latency_cycles,12
 portia_lsc,bench_load_end_ns,25153.2
 portia_lsc,bench_load_start_ns,5483.6
 portia_lsc,bench_pixels_per_cycle,2
 portia_lsc,bench_records_dropped,0
-portia_lsc,cell_area_um2,10408.5
-portia_lsc,cell_power_mw,18.3199
+portia_lsc,cell_area_um2,10266.7
+portia_lsc,cell_power_mw,18.4314
 portia_lsc,core_area_um2,41040.8
 portia_lsc,die_area_um2,45633.5
 portia_lsc,excepted_endpoints,538
 portia_lsc,exceptions,13
-portia_lsc,hold_slack_ns,0.003781
+portia_lsc,hold_slack_ns,0.00432
 portia_lsc,max_delays_ns,0.8
 portia_lsc,period_ns,0.8
-portia_lsc,power_mw,79.8956
-portia_lsc,setup_slack_ns,0.012257
-portia_lsc,synth_cells,47275
-portia_lsc,timed_endpoints,57108
-portia_lsc,wire_length_um,469575
+portia_lsc,power_mw,80.0086
+portia_lsc,setup_slack_ns,0.003633
+portia_lsc,synth_cells,47328
+portia_lsc,timed_endpoints,57972
+portia_lsc,wire_length_um,483369
