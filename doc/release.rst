@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 2.0.1 (revision C, 1.25 GHz)
+------------------------------------
+
+Release 2.0.1 is release 2.0 with the NoC side of the statistics output rebuilt so that ``m_stat_tready`` drives one register and no logic. Release 2.0's Liberty views read the port's setup 6.40 ps below flat timing at SS, against the project's 5 ps bound, because its 467 ps path through the output buffer's load enables was timed by two delay calculators (``runs/revision_c.rst``). Function, ports, outline, pin placement, the correction latency of 12 cycles and every target and goal of release 2.0 stand. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The output buffer of the NoC side is a record buffer, loaded whole from the FIFO as before, and a two-entry beat queue in front of the pins. A beat taken at an edge leaves the queue in the next cycle, selected by the registered ``m_stat_tready`` and the registered ``m_stat_tvalid``, so a record reaches the pins one ``noc_clk`` cycle later and the stream still carries a beat in every cycle (specification, section Resets; DR-41 to DR-47). The NoC reset loads both queue entries from the record buffer, whose user bits it clears, so ``m_stat_tlast`` and ``m_stat_tuser`` are known after reset (DR-41, DR-43).
+- The statistics write stage registers the line sums already steered to their Bayer row's fields, so the write cycle holds the adders alone (DR-48).
+- Synthesis times the statistics macros' write pins with a 60 ps margin for their early clock; the stages before the tree work to the crossing bound that the tree leaves for ``pix_rst_n``; the ECO stage repairs setup on the routed wires for up to two more rounds; the route hook counts the first clock gate below each port as a root gate, as the clock-layer check does (``runs/release_2_0_1.rst``, ``tools/README.rst``).
+- ``make stat-out-bench`` runs the statistics output unit alone against the interface's stream and reset rules, and CI runs it with ``make check-reset-x`` and its self-test.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - whole sign-off of r201-5 (signoff-16)
+     - 28 checks passed; the record of figures failed against release 2.0's (cell power and wire length); check-clock-layers then missed on two trunk nets, which the route hook's rule fixed
+   * - whole sign-off of r201-8 with ``--record`` (signoff-19)
+     - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; its figures are in ``runs/signoff.csv``
+   * - ``make checks`` and ``make equivalence-final`` on r201-8
+     - every check passed, check-timing-model within 2.3 ps at every port, corner and mode; the equivalence checker proved the final netlist equal to the RTL
+
+Figures
+~~~~~~~
+
+The figures are those of the README's release 2.0.1 column (signoff-19 and ``make checks`` on run r201-8), and ``runs/release_2_0_1.rst`` sets them against release 2.0: setup at SS +3.6 ps, hold at FF +4.3 ps, standard cells 18.43 mW at full load and 10,267 um2, and every timing model within 2.3 ps of flat timing.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is removed, since no item is open under it. The open items are those of the README: the setup margin at SS (+3.6 ps), the locked testbench's reach into the top bits of the ratio and square sums (DR-48), the global-route hold estimate, stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37, DR-46), and the kit limits.
+
+Views
+~~~~~
+
+``make views`` writes the hand-off views of release 2.0.1 into ``build/views``, as for release 2.0. The timing models of both modes give ``m_stat_tready`` its new setup and hold arcs, and the ``m_stat`` outputs their clock to output through the queue's select (integration notes, sections Port budgets and Hand-off views).
+
 Release 2.0 (revision C, 1.25 GHz)
 ----------------------------------
 
