@@ -4,7 +4,7 @@ Releases
 Release 2.0.1 (revision C, 1.25 GHz)
 ------------------------------------
 
-Release 2.0.1 is release 2.0 with the NoC side of the statistics output rebuilt so that ``m_stat_tready`` drives one register and no logic. Release 2.0's Liberty views read the port's setup 6.40 ps below flat timing at SS, against the project's 5 ps bound, because its 467 ps path through the output buffer's load enables was timed by two delay calculators (``runs/revision_c.rst``). Function, ports, outline, pin placement, the correction latency of 12 cycles and every target and goal of release 2.0 stand. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout and released by ``signoff run signoff/portia_lsc.toml --release``.
+Release 2.0.1 is release 2.0 with the NoC side of the statistics output rebuilt so that ``m_stat_tready`` drives one register and no logic. Release 2.0's Liberty views read the port's setup 6.40 ps below flat timing at SS, against the project's 5 ps bound, because its 467 ps path through the output buffer's load enables was timed by two delay calculators (``runs/revision_c.rst``). Function, ports, outline, pin placement, the correction latency of 12 cycles and every target and goal of release 2.0 stand. The block is rebuilt from synthesis by ``make signoff`` from a clean checkout of commit 9431dec and released by ``signoff run signoff/portia_lsc.toml --release``. Release 2.0 is rebuilt from commit 074cd3d.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -29,6 +29,10 @@ Verdicts
      - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; its figures are in ``runs/signoff.csv``
    * - ``make checks`` and ``make equivalence-final`` on r201-8
      - every check passed, check-timing-model within 2.3 ps at every port, corner and mode; the equivalence checker proved the final netlist equal to the RTL
+   * - ``make signoff`` at 9431dec (run release-7)
+     - SIGNOFF PASS, 29 checks passed (the record of figures among them), frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` passed every check and ``make equivalence-final`` proved the final netlist; ``make signoff`` ended with status 0. The layout is r201-8's byte for byte
+   * - ``signoff run signoff/portia_lsc.toml --release`` (run release-7)
+     - SIGNOFF PASS, 29 checks passed, the same five not applicable; exit status 0. Release 2.0.1 signs off
 
 Figures
 ~~~~~~~

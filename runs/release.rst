@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Release 2.0.1 (run release-7)
+-----------------------------
+
+The release run release-7 started from a clean clone of commit 9431dec, with an empty build folder and an empty HOME, and ran ``make signoff`` at eight threads (73 minutes): synthesis, the layout stages, the views, the whole sign-off, ``make checks`` and ``make equivalence-final``. Its ``7_eco.def`` and ``7_eco.v`` are run r201-8's byte for byte, so its figures are those of signoff-19. ``signoff run signoff/portia_lsc.toml --release`` then ran on the same build in ``build/signoff/release``. CI ran beside it on a clean clone of the same commit (18 passed, 0 failed, 13 minutes 23 seconds).
+
+The whole sign-off, with the record of figures that signoff-19 kept::
+
+    PASS  slack        36 of 36 items passed, 427 s
+    PASS  power        4 of 4 items passed, 1100 s
+    PASS  ir           2 of 2 items passed, 1363 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks and proof::
+
+    check-grade: every derate and limit is at least the requirement's
+    check-clock-layers: every trunk wire is on M6 and M7 apart from pin access
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 18.16 (limit 28)
+    full load 18.381 mW, idle 0.998 mW, idle_power_pct 5.4 (limit 15)
+    check-outline: 261.630 x 174.420 um, ratio 1.5000, 52.09% at the floorplan and 56.11% final
+    RESET X PASS
+    SCAN SHIFT PASS
+    check-spares: 71 complete groups, every register within 20 um of one
+    check-timing-model: portia_lsc_ss.lib within 5 ps of flat timing at SS
+    check-timing-model: portia_lsc_shift_ss.lib within 5 ps of flat timing at shift SS
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    Verdict: EQUIVALENT (exit 0)
+    make_signoff_rc=0
+
+Every check passed at every corner and mode (the TT and FF lines of the clock tree and the timing models are left out above), and ``make signoff`` ended with status 0.
+
+The release bars::
+
+    PASS  slack        36 of 36 items passed, 286 s
+    PASS  gatesim      24 of 24 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 1642 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+
+The release bars passed in 28 minutes with exit status 0. No item is open in ``signoff/pending``, which is removed, so release 2.0.1 signs off by the specification's definition.
+
 Release 2.0 (run release-6)
 ---------------------------
 

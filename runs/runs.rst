@@ -655,3 +655,12 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,267
      - release_2_0_1.rst (SIGNOFF PASS, 28 passed)
+   * - release-7
+     - ``make signoff`` from a clean clone of 9431dec, the project's checks, and the release bars
+     - +3.6 (func SS)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 10,267
+     - release.rst (SIGNOFF PASS, 29 passed; every project check passed; bars passed)
