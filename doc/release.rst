@@ -93,7 +93,7 @@ The figures are those of the README's release 2.0 column (signoff-14 and ``make 
 Open items
 ~~~~~~~~~~
 
-``signoff/pending`` lists check-timing-model (-6.40 ps at the setup of ``m_stat_tready`` at SS against its 5 ps bound, the view being the pessimistic side), so release 2.0 is not signed off, although ``--release`` passed, since its bars take no row of the project's own checks. No testbench item is open, and ``tb/pending`` is removed, since sign-off keeps one list of open items. The other open items are those of the README: the repair classes, which the mesh write data copies would have cut but which are about those of release 1.4, and the unit regions that were not tried; stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37); the hold margin of the global-route estimate; and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
+``signoff/pending`` listed check-timing-model (-6.40 ps at the setup of ``m_stat_tready`` at SS against its 5 ps bound, the view being the pessimistic side), so release 2.0 is not signed off, although ``--release`` passed, since its bars take no row of the project's own checks. No testbench item is open, and ``tb/pending`` is removed, since sign-off keeps one list of open items. The other open items are those of the README: the repair classes, which the mesh write data copies would have cut but which are about those of release 1.4, and the unit regions that were not tried; stream-out's rate against the NoC side with lines shorter than 32 blocks (DR-37); the hold margin of the global-route estimate; and the kit limits (black-box macros in DRC and LVS, typical-only macro views, one RC set).
 
 Views
 ~~~~~
