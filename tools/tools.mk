@@ -45,8 +45,8 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 	@tail -n 3 $(SYNTH_DIR)/cells.txt
 
 # equivalence of the placed netlist with the RTL, or of the synthesized one while no placed netlist exists
-EQCHECK_DIR = $(BUILD)/eqcheck
-EQCHECK_NETLIST ?= $(or $(wildcard $(BUILD)/flow/3_place.v),$(SYNTH_NETLIST))
+EQCHECK_DIR = $(LEVEL_BUILD)/eqcheck
+EQCHECK_NETLIST ?= $(or $(wildcard $(FLOW_DIR)/3_place.v),$(SYNTH_NETLIST))
 EQCHECK_WALL_S ?= 3600
 EQCHECK_ARGS = -top $(TOP) -files $(RTL_LIST) -netlist $(EQCHECK_NETLIST) -hints $(SYNTH_DIR)/hints -work $(EQCHECK_DIR) \
 	-liberty "$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)" -clocks "pix_clk noc_clk" -constants "scan_en 0" \
@@ -93,4 +93,4 @@ equivalence-spare-selftest: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 # set by the flow's make include, which comes after this one, so it is read in the recipe
 equivalence-final:
 	@test -f $(FLOW_DIR)/7_eco.v || { echo "equivalence-final: $(FLOW_DIR)/7_eco.v is missing"; exit 1; }
-	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(BUILD)/eqcheck_final
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_DIR)/7_eco.v EQCHECK_DIR=$(LEVEL_BUILD)/eqcheck_final
