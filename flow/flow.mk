@@ -1,4 +1,4 @@
-FLOW_DIR ?= $(BUILD)/flow
+FLOW_DIR ?= $(LEVEL_BUILD)/flow
 NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 FUNC_SDC ?= constraints/$(TOP).func.sdc
 SHIFT_SDC ?= constraints/$(TOP).shift.sdc
@@ -89,14 +89,18 @@ final: $(FLOW_DIR)/6_final.odb
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 
 # checks of the placed design against the floorplan and scan targets
-check_floorplan = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+check_floorplan = CHECK_LIMITS=$(LEVEL_LIMITS) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: $(FLOW_DIR)/2_pdn.def $(FLOW_DIR)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_pdn.def $(check_floorplan)
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/3_place.def $(check_floorplan)
 
+# the bad floorplan's die of 40,000 um2 is over the compact level's area goal
+check_floorplan_bad = CHECK_LIMITS=signoff/portia_lsc_compact.limits.toml $(OPENROAD) -no_init -no_splash -exit \
+  scripts/check_floorplan.tcl
+
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)
-	@if CHECK_DEF=tests/cases/floorplan_bad/bad.def $(check_floorplan) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	@if CHECK_DEF=tests/cases/floorplan_bad/bad.def $(check_floorplan_bad) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@grep '^miss' $(FLOW_DIR)/check_floorplan_bad.log
 	@for miss in $$(cat tests/cases/floorplan_bad/misses); do \
@@ -129,7 +133,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/%.def
 
 # hand-off views: the routed layout and its GDS, netlist, abstract, constraints with their grade, timing models,
 # parasitics, two reports and the spare cells, alone in VIEWS_DIR, with their logs and work files in VIEW_WORK
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(LEVEL_BUILD)/views
 VIEW_WORK ?= $(FLOW_DIR)/view_work
 VIEW_SOURCE ?= 7_eco
 VIEW_CORNERS = ss tt ff

@@ -79,11 +79,18 @@ foreach class {0 1} {
   set x [expr {[$core xMax] - 4 * $mesh_width - 2 * $channel - $gap - 3 * $site_width}]
 }
 
-# statistics stack in the north-east corner, part 0 and 1 nearest the statistics unit
+# statistics stack in the north-east corner, part 0 and 1 nearest the statistics unit: at the east end of the
+# north row, or in the band below it, clear of the north row's halo
 set stat_width [$stat_master getWidth]
 set stat_height [$stat_master getHeight]
 set left [expr {[$core xMax] - 2 * $stat_width - $channel - 2 * $site_width}]
-set y [expr {[$core yMax] - $stat_height}]
+switch $::env(STAT_STACK) {
+  north_row { set y [expr {[$core yMax] - $stat_height}] }
+  band {
+    set y [expr {[[$mesh(2,0) getBBox] yMin] - 2 * round($::env(MACRO_ROWS_HALO_Y) * $dbu) - $stat_height}]
+  }
+  default { error "STAT_STACK $::env(STAT_STACK) is neither north_row nor band" }
+}
 foreach {first second} {2 3 0 1} {
   set x [place_at $stats($first) $left $y MY down]
   place_at $stats($second) [expr {$x + $channel}] $y R0 down

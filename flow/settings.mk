@@ -6,16 +6,11 @@ export VT_FLAVOURS = R L SL
 # the kit's narrow cells crowd the pins, and repair must not add scan flops or clock gates
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
-# floorplan
-export CORE_UTILIZATION = 52
+# floorplan; the outline, macro arrangement and bump plan of each level follow in its own file
 export OUTLINE_ASPECT = 1.5
 export CORE_MARGIN = 5.4
 
-# the die that the netlist of the RTL freeze gave at 52%, held fixed since then; empty derives it again
-export DIE_HEIGHT = 174.42
-
 # macro placement
-export MACRO_CHANNEL = 12
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_TAPPED_ROW = 14
@@ -92,7 +87,7 @@ export ECO_LIMIT_MARGIN = 10
 stage_settings = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER
 floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN DIE_HEIGHT \
-  MACRO_CHANNEL MACRO_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V PIN_SPAN \
+  MACRO_CHANNEL STAT_STACK MACRO_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V PIN_SPAN \
   TAP_CELL_NAME TAPCELL_DISTANCE
 pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 global_place_settings = $(stage_settings) PLACE_DENSITY SPARE_RADIUS SPARE_REACH SPARE_CELLS SPARE_TIE_CELL SCAN_CHAINS \
@@ -106,3 +101,5 @@ final_settings = $(stage_settings) FILL_CELLS
 eco_settings = $(stage_settings) FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_LIMIT_MARGIN \
   DETAIL_ROUTE_TIME_LIMIT \
   ECO_SPEF_SS ECO_SPEF_FF PORT_BUFFER_CELL
+
+include flow/$(LEVEL).mk

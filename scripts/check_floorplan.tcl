@@ -35,9 +35,17 @@ proc layer_number {name} {
   return [expr {[regexp {^M([0-9]+)$} $name -> number] ? $number : 0}]
 }
 
-# settings of the flow
-result settings [expr {$::env(CORE_UTILIZATION) == 52 && $::env(OUTLINE_ASPECT) == 1.5}] \
+# settings of the flow, and the die against the level's locked area goal
+result settings [expr {$::env(OUTLINE_ASPECT) == 1.5}] \
   "utilization $::env(CORE_UTILIZATION)%, aspect $::env(OUTLINE_ASPECT)"
+set limits [open $::env(CHECK_LIMITS)]
+set text [read $limits]
+close $limits
+if {![regexp {\[\[goal\]\]\s*figure = "die_area_um2"\s*max = ([0-9.]+)} $text -> die_limit]} {
+  error "$::env(CHECK_LIMITS) has no die_area_um2 goal"
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+result die_area [expr {$die_area <= $die_limit}] [format "%.1f um2 against at most %s" $die_area $die_limit]
 
 # routing layers of the flow, and of the grade where the build has derived it
 set signal_layers [list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]

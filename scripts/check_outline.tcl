@@ -2,9 +2,17 @@ set check_name check-outline
 source scripts/check_kit.tcl
 
 set aspect_target 1.5
-set utilization_target 52.0
+set utilization_target $::env(CORE_UTILIZATION)
 set utilization_margin 1.0
 set margin_um $::env(CORE_MARGIN)
+
+# the level's locked area goal
+set limits [open [require_file $::env(CHECK_LIMITS)]]
+set text [read $limits]
+close $limits
+if {![regexp {\[\[goal\]\]\s*figure = "die_area_um2"\s*max = ([0-9.]+)} $text -> die_limit]} {
+  check_fail "$::env(CHECK_LIMITS) has no die_area_um2 goal"
+}
 
 # cells with taps, and macros, over a core CORE_MARGIN inside the die, with fill and decap left out
 proc measure {path placed} {
@@ -84,11 +92,16 @@ if {abs($ratio - $aspect_target) > 0.005 * $aspect_target} {
 if {[dict get $final die_width] != [dict get $floorplan die_width] || [dict get $final die_height] != [dict get $floorplan die_height]} {
   lappend misses [format "outline_changed %.3fx%.3f" [dict get $final die_width] [dict get $final die_height]]
 }
+set die_area [expr {[dict get $final die_width] * [dict get $final die_height]}]
+if {$die_area > $die_limit} {
+  lappend misses [format "die_area %.1f um2 over %s" $die_area $die_limit]
+}
 set start [dict get $floorplan utilization]
 if {abs($start - $utilization_target) > $utilization_margin} {
   lappend misses [format "floorplan_utilization_pct %.2f" $start]
 }
 foreach miss $misses { puts "MISS $miss" }
 if {[llength $misses]} { exit 1 }
-puts [format "check-outline: %.3f x %.3f um, ratio %.4f, %.2f%% at the floorplan and %.2f%% final" \
-  [dict get $final die_width] [dict get $final die_height] $ratio $start [dict get $final utilization]]
+puts [format "check-outline: %.3f x %.3f um (%.1f um2, at most %s), ratio %.4f, %.2f%% at the floorplan and %.2f%% final" \
+  [dict get $final die_width] [dict get $final die_height] $die_area $die_limit $ratio $start \
+  [dict get $final utilization]]

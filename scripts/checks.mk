@@ -1,4 +1,5 @@
-CHECK_DIR = $(BUILD)/checks
+CHECK_DIR = $(LEVEL_BUILD)/checks
+LEVEL_LIMITS = signoff/$(LEVEL).limits.toml
 CHECK_THREADS ?= 4
 FINAL_DEF ?= $(FLOW_DIR)/7_eco.def
 FINAL_NETLIST ?= $(FLOW_DIR)/7_eco.v
@@ -105,12 +106,17 @@ check-vt-selftest:
 
 # outline and utilization
 check-outline: $(FINAL_DEF) $(FLOORPLAN_DEF)
-	@$(call run_check,CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	@$(call run_check,CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_LIMITS=$(LEVEL_LIMITS) \
 	  $(check_session) scripts/check_outline.tcl,$(CHECK_DIR)/outline.log)
 
+# a square die, and a 3:2 die of 38,400 um2 against the compact level's goal
 check-outline-selftest:
 	$(call expect_miss,check-outline,env CHECK_DEF=tests/cases/outline_bad/layout.def \
-	  CHECK_FLOORPLAN_DEF=tests/cases/outline_bad/layout.def $(check_session) scripts/check_outline.tcl,^MISS outline_ratio)
+	  CHECK_FLOORPLAN_DEF=tests/cases/outline_bad/layout.def CHECK_LIMITS=$(LEVEL_LIMITS) \
+	  $(check_session) scripts/check_outline.tcl,^MISS outline_ratio)
+	$(call expect_miss,check-outline-area,env CHECK_DEF=tests/cases/outline_large/layout.def \
+	  CHECK_FLOORPLAN_DEF=tests/cases/outline_large/layout.def CHECK_LIMITS=signoff/portia_lsc_compact.limits.toml \
+	  $(check_session) scripts/check_outline.tcl,^MISS die_area 38400)
 
 # control outputs after both resets, in four states from an unknown start. The RTL holds no spare registers, which
 # global placement adds, and on a netlist they reach no watched output, since their D is tied low and their QN
@@ -228,17 +234,21 @@ check-idle-power-selftest:
 
 # static drop of each rail by layer, for diagnosis: instance power from a power report of the final layout
 # (sign-off's power/instances.tsv), with the specification's macro estimates added, fed at the bump points
-IR_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+IR_POWER ?= $(BUILD)/signoff/$(LEVEL)/power/instances.tsv
 IR_DIR = $(CHECK_DIR)/ir_layers
 IR_MACRO_MW = fakeram_256x64 3.0 fakeram7_128x64 2.0
 
-.PHONY: ir-layers
+.PHONY: ir-layers bump-sources
 ir-layers: $(FINAL_DEF) scripts/bump_sources.py
 	@mkdir -p $(IR_DIR)
-	python3 scripts/bump_sources.py --list > $(IR_DIR)/sources.txt
+	python3 scripts/bump_sources.py $(BUMP_ARGS) --list > $(IR_DIR)/sources.txt
 	@for net in VDD VSS; do \
 	  IR_DEF=$(FINAL_DEF) IR_THREADS=$(CHECK_THREADS) IR_NET=$$net IR_VOLTS=0.7 IR_MACRO_MW="$(IR_MACRO_MW)" \
 	  IR_POWER=$(IR_POWER) IR_SOURCES=$(IR_DIR)/sources.txt IR_OUT=$(IR_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init -no_splash -exit scripts/ir_layers.tcl > $(IR_DIR)/$$net.log 2>&1 \
 	    || { tail -n 20 $(IR_DIR)/$$net.log; exit 1; }; \
 	  cat $(IR_DIR)/$$net.layers.txt; done
+
+# the level's feed points for sign-off's IR check, written into its committed configuration
+bump-sources:
+	python3 scripts/bump_sources.py $(BUMP_ARGS) > signoff/$(LEVEL).sources.toml

@@ -1,11 +1,11 @@
 # hold slack of the layout stages' estimates against the extracted final layout
-HOLD_DIR ?= $(BUILD)/hold_correlation
+HOLD_DIR ?= $(LEVEL_BUILD)/hold_correlation
 HOLD_CTS_DB ?= $(FLOW_DIR)/4_cts.odb
 HOLD_GRT_DB ?= $(FLOW_DIR)/5_grt.odb
 HOLD_GRT_LOG ?= $(FLOW_DIR)/5_grt.log
 HOLD_FINAL_DB ?= $(FLOW_DIR)/7_eco.odb
 HOLD_EXTRACTED_SPEF ?= $(FLOW_DIR)/7_eco.spef
-HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(LEVEL)/parasitics/FF.spef
 HOLD_REPORT ?= $(HOLD_DIR)/hold_correlation.rpt
 
 hold_tables = $(addprefix $(HOLD_DIR)/,cts.endpoints grt.endpoints signoff.endpoints extracted.endpoints)
@@ -40,7 +40,7 @@ $(HOLD_REPORT): $(hold_tables) $(HOLD_GRT_LOG)
 
 # register paths of pix_clk at SS, the layout's worst against another layout of the same design, each with
 # its own extraction
-PATH_DIR ?= $(BUILD)/path_compare
+PATH_DIR ?= $(LEVEL_BUILD)/path_compare
 PATH_LAYOUT_DB ?= $(FLOW_DIR)/7_eco.odb
 PATH_LAYOUT_SPEF ?= $(FLOW_DIR)/7_eco.spef
 PATH_BASE_DB ?= $(BUILD)/att3/flow/7_eco.odb

@@ -24,8 +24,8 @@ REPAIR_REPORT = $(CHECK_DIR)/repair_causes.rpt
 REPAIR_GRADE ?= $(GRADE_TCL)
 
 # sign-off's parasitics time the final layout, and an empty name leaves that part untimed
-REPAIR_SPEF_SS ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
-REPAIR_SPEF_FF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+REPAIR_SPEF_SS ?= $(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef
+REPAIR_SPEF_FF ?= $(BUILD)/signoff/$(LEVEL)/parasitics/FF.spef
 
 repair_session = CHECK_PLACEMENT_DEF=$(PLACEMENT_DEF) CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(NETLIST) \
 	CHECK_CLASSES=$(INSTANCE_REPORT) CHECK_SDC=$(FUNC_MODE_SDC) CHECK_GRADE=$(REPAIR_GRADE) \
