@@ -64,6 +64,37 @@ if {[llength $ports] > 0} {
   buffer_ports_named $ports
 }
 
+# a tie holds a constant output's net, and this timer reads no slew on such a net where sign-off does, so the
+# buffer between the tie and the pin takes the port buffer's cell once it stands beyond CONSTANT_PORT_REACH
+set far_constants {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  set tied 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {!$tied} continue
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set reach [expr {(abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2.0) \
+    + abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2.0)) / [$block getDbUnitsPerMicron]}]
+  if {$reach > $::env(CONSTANT_PORT_REACH)} {
+    lappend far_constants [$inst getName]
+    puts [format "constant output %s: %s %.1f um from its pin" [$bterm getName] [$inst getName] $reach]
+  }
+}
+if {[llength $far_constants] > 0} {
+  start_eco
+  foreach name $far_constants {
+    replace_cell [get_cells $name] $::env(PORT_BUFFER_CELL)
+  }
+}
+
 set shift_hold [expr {min([worst_slack min ss], [worst_slack min ff])}]
 set shift_hold_after $shift_hold
 if {$shift_hold < 0} {
@@ -197,6 +228,22 @@ if {$started} {
     set edits [lsort -unique [concat $edits [route_changes]]]
     extracted_parasitics 7_eco_routed
   }
+
+  # the hold repair works on estimates, and a scan link that it left at its margin came out at 2.0 ps once the
+  # changed nets were routed (run r30-3), so hold under the margin on the routed wires gets one more round
+  unset_case_analysis [get_ports scan_en]
+  set routed_hold [worst_slack min ff]
+  if {$routed_hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
+    puts [format "hold on the routed wires: %.1f ps" $routed_hold]
+    remove_fillers
+    snapshot
+    global_route -start_incremental
+    repair_hold_to_margin $::env(ECO_HOLD_SLACK_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    set edits [lsort -unique [concat $edits [route_changes]]]
+    extracted_parasitics 7_eco_routed
+  }
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 global_connect

@@ -39,8 +39,8 @@ set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect
 # the north row of mesh macros and the statistics stack share the north edge
 set mesh_master [$db findMaster fakeram_256x64]
 set stat_master [$db findMaster fakeram7_128x64]
-set channel $::env(MACRO_CHANNEL)
-set least_core_width [expr {(8.0 * [$mesh_master getWidth] + 2.0 * [$stat_master getWidth]) / $dbu + 5 * $channel + 1.0}]
+set least_core_width [expr {(8.0 * [$mesh_master getWidth] + 2.0 * [$stat_master getWidth]) / $dbu \
+  + 4 * $::env(MACRO_CHANNEL) + $::env(STAT_CHANNEL) + 1.0}]
 set least_die_height [expr {($least_core_width + 2.0 * $margin) / $aspect}]
 if {$die_height < $least_die_height} {
   puts [format "warning: the macros need a die %.2f um high, above the %.2f um that the utilization gives" \

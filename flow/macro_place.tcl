@@ -83,7 +83,8 @@ foreach class {0 1} {
 # north row, or in the band below it, clear of the north row's halo
 set stat_width [$stat_master getWidth]
 set stat_height [$stat_master getHeight]
-set left [expr {[$core xMax] - 2 * $stat_width - $channel - 2 * $site_width}]
+set stat_channel [expr {round($::env(STAT_CHANNEL) * $dbu)}]
+set left [expr {[$core xMax] - 2 * $stat_width - $stat_channel - 2 * $site_width}]
 switch $::env(STAT_STACK) {
   north_row { set y [expr {[$core yMax] - $stat_height}] }
   band {
@@ -93,7 +94,7 @@ switch $::env(STAT_STACK) {
 }
 foreach {first second} {2 3 0 1} {
   set x [place_at $stats($first) $left $y MY down]
-  place_at $stats($second) [expr {$x + $channel}] $y R0 down
+  place_at $stats($second) [expr {$x + $stat_channel}] $y R0 down
   set y [expr {[[$stats($first) getBBox] yMin] - $stat_height - $gap}]
 }
 

@@ -7,7 +7,8 @@ export DIE_HEIGHT = 174.42
 
 # two mesh rows of facing pairs, the statistics stack at the east end of the north row
 export MACRO_CHANNEL = 12
+export STAT_CHANNEL = 12
 export STAT_STACK = north_row
 
 # bump grid over the block (doc/integration.rst, section Supply)
-BUMP_ARGS = --die 261.63 174.42 --origin 34.2 23.4
+BUMP_ARGS = --die 261.63 174.42 --origin 34.2 23.4 --vdd even

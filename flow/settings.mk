@@ -80,6 +80,10 @@ export ECO_SETUP_SLACK_MARGIN = 5
 # to 2.4 ps better than sign-off's
 export ECO_HOLD_SLACK_MARGIN = 5
 
+# a constant output's BUFx2 came to 88.7 ps at its pin 53.5 um away at SS (run r30-3), while 37.6 um stayed
+# under the 73.4 ps that was the released layout's worst pin; beyond this reach it becomes a port buffer
+export CONSTANT_PORT_REACH = 40
+
 # percent of the slew and capacitance limits kept in hand by the eco repair, since the nets that it routes again
 # came out up to 4 % slower than the extraction that it repaired against
 export ECO_LIMIT_MARGIN = 10
@@ -87,8 +91,8 @@ export ECO_LIMIT_MARGIN = 10
 stage_settings = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER
 floorplan_settings = $(stage_settings) PLACE_SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN DIE_HEIGHT \
-  MACRO_CHANNEL STAT_STACK MACRO_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V PIN_SPAN \
-  TAP_CELL_NAME TAPCELL_DISTANCE
+  MACRO_CHANNEL STAT_CHANNEL STAT_STACK MACRO_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_TAPPED_ROW IO_PLACER_H IO_PLACER_V \
+  PIN_SPAN TAP_CELL_NAME TAPCELL_DISTANCE
 pdn_settings = $(stage_settings) MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 global_place_settings = $(stage_settings) PLACE_DENSITY SPARE_RADIUS SPARE_REACH SPARE_CELLS SPARE_TIE_CELL SCAN_CHAINS \
   SCAN_SYNC_PATTERN
@@ -99,6 +103,7 @@ global_route_settings = $(stage_settings) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 detail_route_settings = $(stage_settings) DETAIL_ROUTE_TIME_LIMIT
 final_settings = $(stage_settings) FILL_CELLS
 eco_settings = $(stage_settings) FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_LIMIT_MARGIN \
+  CONSTANT_PORT_REACH \
   DETAIL_ROUTE_TIME_LIMIT \
   ECO_SPEF_SS ECO_SPEF_FF PORT_BUFFER_CELL
 
