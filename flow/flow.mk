@@ -115,6 +115,14 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/picture_marks.py
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 	python3 flow/picture_marks.py $@ $(FLOW_DIR)/$*_picture.marks || { rm -f $@; exit 1; }
 
+# congestion map of a placed stage, from a global route of its DEF by the open router, since the layout's own
+# database cannot be read by the program that draws
+$(FLOW_DIR)/%_congestion.png: $(FLOW_DIR)/%.def flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) -gui -no_init -no_splash -exit \
+	  flow/congestion_picture.tcl > $(FLOW_DIR)/$*_congestion.log 2>&1 || { tail -n 20 $(FLOW_DIR)/$*_congestion.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_DIR)/$*_congestion.log
+
 # gds: a stage's DEF merged with the kit's cell layouts
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds_inputs = flow/gds.py
