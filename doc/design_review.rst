@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Rows DR-41 to DR-47 come from the review of release 2.0.1's output buffer on the NoC side (commit 5778b71), in which ``m_stat_tready`` drives one register and a two-entry beat queue selects the beat at the pins. Its reviewer had no part in the change and ran release 2.0's NoC side and the change's side by side in a directed bench that holds the top level's reset synchronizers and ``m_stat_tvalid`` gate: back-pressure of 1 to 7 cycles on each beat of a record, a sink that waits for valid, ``m_stat_tready`` toggling in both phases and at random, ``noc_rst_n``, ``pix_rst_n`` and both in each beat with records written as early as the release allows, a whole record held through ``pix_rst_n`` after 0 to 7 beats taken, the FIFO filled under back-pressure and drained, and resets of 16 to 24 cycles of both clocks at random times, also from random start states. The bench found each of five faults planted in a copy of the change. The whole block was compared with release 2.0's in four states over the locked testbench's twelve runs at two seeds and six settings of ``m_stat_tready`` (288 runs), and over 70 pairs of runs of a block bench with random line lengths, cameras, back-pressure and resets. No run broke the protocol, split a record or changed its content or order. With ``m_stat_tready`` held high the record streams were equal, the change's one ``noc_clk`` cycle later. They differed only in which records a full FIFO dropped (every record still sent or counted), in which records a reset cut, and after ``pix_rst_n``, where the change also sends the record that stands whole in its record buffer. The layout rows come from full layout runs of release 2.0, of the change and of three patched versions. Row DR-48 comes from the review of release 2.0.1's statistics write stage (commit b8575b2), which registers the line sums already steered to the fields of their Bayer row. Its reviewer had no part in the change and compared the whole block with that of commit 5778b71 side by side, every output port and every pin of the four statistics macros in every cycle, over the locked testbench's runs at 909 and 800 ps with ten more seeds each, runs with ``pix_rst_n`` pulled low around block ends, and 40 runs with a camera change on every line, blocks of 32 to 128 pixels and dark-green pixels, and the two statistics units alone over 160 million cycles with block ends 1 to 8 cycles apart, first accumulations, records read again right after their own write, stream-out and best-candidate reads against accumulations, fields that wrap, and resets in the cycle of the read's return, of the write and right after it. No output or macro pin differed in any cycle, and the change adds no register with a reset, so it showed no fault. Its equality with the previous RTL rests on these simulations, since the equivalence checker did not decide it. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Rows DR-41 to DR-47 come from the review of release 2.0.1's output buffer on the NoC side (commit 5778b71), in which ``m_stat_tready`` drives one register and a two-entry beat queue selects the beat at the pins. Its reviewer had no part in the change and ran release 2.0's NoC side and the change's side by side in a directed bench that holds the top level's reset synchronizers and ``m_stat_tvalid`` gate: back-pressure of 1 to 7 cycles on each beat of a record, a sink that waits for valid, ``m_stat_tready`` toggling in both phases and at random, ``noc_rst_n``, ``pix_rst_n`` and both in each beat with records written as early as the release allows, a whole record held through ``pix_rst_n`` after 0 to 7 beats taken, the FIFO filled under back-pressure and drained, and resets of 16 to 24 cycles of both clocks at random times, also from random start states. The bench found each of five faults planted in a copy of the change. The whole block was compared with release 2.0's in four states over the locked testbench's twelve runs at two seeds and six settings of ``m_stat_tready`` (288 runs), and over 70 pairs of runs of a block bench with random line lengths, cameras, back-pressure and resets. No run broke the protocol, split a record or changed its content or order. With ``m_stat_tready`` held high the record streams were equal, the change's one ``noc_clk`` cycle later. They differed only in which records a full FIFO dropped (every record still sent or counted), in which records a reset cut, and after ``pix_rst_n``, where the change also sends the record that stands whole in its record buffer. The layout rows come from full layout runs of release 2.0, of the change and of three patched versions. Row DR-48 comes from the review of release 2.0.1's statistics write stage (commit b8575b2), which registers the line sums already steered to the fields of their Bayer row. Its reviewer had no part in the change and compared the whole block with that of commit 5778b71 side by side, every output port and every pin of the four statistics macros in every cycle, over the locked testbench's runs at 909 and 800 ps with ten more seeds each, runs with ``pix_rst_n`` pulled low around block ends, and 40 runs with a camera change on every line, blocks of 32 to 128 pixels and dark-green pixels, and the two statistics units alone over 160 million cycles with block ends 1 to 8 cycles apart, first accumulations, records read again right after their own write, stream-out and best-candidate reads against accumulations, fields that wrap, and resets in the cycle of the read's return, of the write and right after it. No output or macro pin differed in any cycle, and the change adds no register with a reset, so it showed no fault. Its equality with the previous RTL rests on these simulations, since the equivalence checker did not decide it. Rows DR-C1 and DR-C2 come from the review of the plan of the compact derivative (release 3.0), in which the same design is hardened a second time in a smaller die. Rows DR-C3 to DR-C9 come from the review of its floorplan as the specification gives it (section Compact derivative), held after the trials at global placement and global route and before any layout of it was routed. Its reviewer had no part in the floorplan and had only the documents and the kit's macro and technology abstracts. The reviewer recomputed the die, core and site grid, the macro positions, gaps, orientations and channel tracks, the rows in the band and the root gap, the pin spans, the root gap for the clock and scan pins, the bump grid with a static drop model of the M8 and M9 mesh, and the spare lattice. The die, the macro positions, the mesh channels' tracks, the rows (14,421 um2 by geometry), the root gap, the statistics pins, the bump phase on the VDD straps and the spare rule showed no fault. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,48 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - No RTL change, since the new registers are full width and matched 5778b71 in every cycle. A later change of the write stage is compared with the previous RTL side by side with blocks of 128 pixels and saturated ratios, because the locked testbench cannot show a lost top bit.
      - this review's side-by-side benches (statistics units alone, 16 runs of 10 million cycles; whole block, 40 runs with a camera change on every line)
+   * - DR-C1
+     - The compact derivative's core is 223.19 x 145.19 um (32,405 um2) at the exact area limit. Macros (12,680 um2), channels too narrow for tap rows (about 4,550 um2) and halos (about 1,200 um2) leave 13,800 to 14,000 um2 of rows, and the synthesized cells (8,700 to 9,000 um2) need 13,400 to 13,850 um2 at the placement density of 0.65, a margin of 150 to 600 um2. The released north row with the statistics stack needs 228.0 um of core width with 12 um channels. Moving the stack into the band costs about 190 um2 of halo and leaves 13.8 um of rows beside it.
+     - high
+     - The plan states the margin and that the released arrangement fits with channels of at most about 10.7 um. On the grid the die is 233.28 x 155.52 um with a core of 222.48 x 144.72 um. The specification (section Compact derivative) takes 10.4 um mesh channels and a 12.55 um statistics channel, and the trials placed and globally routed the released arrangement and the stack in the band, both at 0.65. The released arrangement leaves about 1,050 um2 of rows at global placement.
+     - runs r30-1 (released arrangement, 10.4 um channels: 14,309 um2 of free rows), r30-2 (stack in the band, 12 um channels: 13,507 um2) and r30-3 (the specification's floorplan: 14,306 um2)
+   * - DR-C2
+     - Release 2.0.1 has +3.6 ps of setup at SS, and its worst path is local to the search's reference lane, so a smaller die does not shorten it. Revision C's trial at a density of 0.75 was 8.7 ps worse at placement and 10.7 ps worse at global route than at 0.65, which would leave about -7 ps.
+     - medium
+     - The placement density stays at 0.65, and packing the cells tighter is ruled out as the way to the smaller die.
+     - placed and routed setup at SS of the derivative against release 2.0.1's (runs r30-1 and the final layout of the derivative)
+   * - DR-C3
+     - Both pairs of the statistics stack face one channel, and the nets of parts 2 and 3 pass the lower pair to reach the band. Where the stack meets the band that is up to 407 nets (the stored bits of both pairs with their shared controls), 61% of the 670 vertical tracks of a 10.4 um channel before the straps are taken off, against the 42% that the floorplan had counted for a mesh pair.
+     - medium
+     - The statistics channel takes the 2.34 um left in the north row and is 12.55 um (804 tracks). The first trial's tightest global-route area, 118% of what detailed routing can fill, was at that channel's mouth.
+     - runs r30-1 (tightest area at (200.6, 106.0) um, 118%) and r30-3 (tightest area in the band at (110.6, 102.6) um, 113%, none in the channel)
+   * - DR-C4
+     - The bump grid at y = 41.4 + 43.2 j um fits three rows (15 bumps), where an origin between y 8.0 and 17.9 um fits four. At 80 mW each VSS bump then carries 16.3 mA against 9.5 mA over ``portia_lsc``, and a model of the M8 and M9 mesh gives a VSS drop 1.31 to 1.46 times that of ``portia_lsc``.
+     - medium
+     - The grid is at y = 16.2 + 43.2 j um with VDD where i + j is odd: 20 bumps (10 VDD, 10 VSS), with the VDD bump at (207.0, 145.8) um over the stack's upper pair.
+     - sign-off ir of ``portia_lsc_compact`` fed at these bumps
+   * - DR-C5
+     - The integration notes give only the figures of ``portia_lsc`` (an outline at 52% fixed at RTL freeze, bumps at y = 23.4 + 43.2 j um, pins and outline equal to releases 1.3 and 1.4, the spare figures and the view names).
+     - low
+     - The integration notes have a section on the derivative with its outline, pins, bumps, spares and views.
+     - this review
+   * - DR-C6
+     - The stack stands from y 106.66 um, so the east band below its halo reaches y 104.66 um, while a 60 um pixel span centred on the edge reaches y 107.8 um and its top pins face the stack's halo.
+     - low
+     - The derivative's pixel spans are 52 um (y 51.8 to 103.8 um).
+     - check-floorplan (pins) on run r30-3 and the final layout
+   * - DR-C7
+     - The specification called the 10.44 um channel a width on the site grid, which 10.44 um is not (193.3 sites). The macros' widths are off the site grid, and each macro's x is rounded up to a site, so the channels are 10.40 to 10.45 um.
+     - low
+     - The wording says that the macros stand on the site grid. The table gives the floorplan stage's positions to the nanometre.
+     - this review
+   * - DR-C8
+     - DR-C1 used the core at the exact area limit (223.19 x 145.19 um) and a margin of 150 to 600 um2, where the specification gives 222.48 x 144.72 um and about 1,050 um2. DR-C2 gave about -6 ps for 3.6 - 10.7 ps.
+     - low
+     - DR-C1 and DR-C2 are restated. The locked limits' comment that the macros are rearranged stays as locked; the derivative keeps the arrangement and moves the macros to new positions.
+     - this review
+   * - DR-C9
+     - The row margin counted only the synthesized cells, while the spares (about 87 um2, 133 um2 of rows at 0.65), the clock tree and the repair cells come on top.
+     - low
+     - The specification states the margin at global placement with the spares, and the cell area after repair and the clock tree against the free rows.
+     - run r30-3 (10,287 um2 of cells at global route, 71.3% of the core with the macros)

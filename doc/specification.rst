@@ -315,6 +315,54 @@ Each spare flop is clocked from the clock net of the nearest ``pix_clk`` registe
 
 Release 1.4 built the statistics switch on revision B's layout from 114 spare cells of 32 groups: 27 flops, 22 BUFx2, 39 inverters, 13 AO22, 10 NOR2 and 3 NAND2, each listed with the RTL signal that it implements in ``eco/eco2/spares.csv`` of that release, and seven pins of the routed netlist move onto their nets. A used spare flop keeps its place, its SE pin and its scan link. Five of them move their clock pin to another leaf of the tree: four configuration bits to a configuration leaf near them, since their registers have the configuration unit's clock enable in the RTL, and ``stream_off`` to the output of the clock gate of the other stream registers. The groups stand on a 28 um lattice and an x1 output reaches the slew limit at about 25 um of wire, so a used group sends a signal one lattice step only through its BUFx2. From release 1.4 check-spares takes the list of used spares, checks every other spare as before, and gives the spares left of each type and the worst distance from a register to a complete unused group as figures. In that ECO's layout, 37 groups were complete and unused and that distance was 59.37 um. From revision C the switch is in the RTL, and the layout is built again with every spare unused.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+From release 3.0 the design is also hardened as the level ``portia_lsc_compact``, for an SoC whose slot is smaller. It is the same RTL, constraints, grade and testbench as ``portia_lsc``, with the same ports, pin sides and pin order, and every target of ``portia_lsc`` holds for it with the same figures. The outline, the macro channels and the bump grid differ, and with them the rows, pin positions and supply feed that follow. Its settings are in ``flow/portia_lsc_compact.mk``, and the layout scripts are those of ``portia_lsc``.
+
+The locked limit on the die is 36,500 um2. The die height steps by 0.54 um so that both edges fall on the row and site grid at exactly 3:2, and the largest such die within the limit is 233.28 x 155.52 um (36,279.8 um2). Its core, 5.4 um inside, is 222.48 x 144.72 um (32,197 um2), which the synthesized netlist of release 2.0.1 (8,618 um2 of cells and 12,680 um2 of macros) fills to 66.2% at the floorplan.
+
+The data flow is that of ``portia_lsc``, so the macro arrangement is kept and its channels are narrowed to fit the width. The north row holds the eight mesh macros of classes 2 and 3 and the statistics stack, 167.2 um of macros with four mesh channels and one statistics channel. The core leaves 55.3 um for those five channels and the gaps behind back-to-back macros. The mesh channels are set to 10.4 um and come to 10.44 um once the macros stand on the site grid. Each holds 290 M3, 217 M5 and 163 M7 tracks, 670 vertical tracks for the 278 signal nets of its pair. The statistics channel takes the width left in the north row and is 12.55 um, because both pairs of the stack reach the band through it (up to 407 nets where the stack meets the band, against 804 tracks). The south row keeps its root gap of 46.5 um at the centre. Every channel and gap narrower than a tapped row (18 um with its halos) is blocked to placement, as in ``portia_lsc``.
+
+.. list-table:: Macro positions of ``portia_lsc_compact`` (lower-left corners)
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation
+   * - mesh class 0, cameras 0 to 3
+     - 5.400, 32.562, 49.518, 76.680
+     - 5.400
+     - R180, MX
+   * - mesh class 1, cameras 0 to 3
+     - 139.860, 167.022, 183.978, 211.140
+     - 5.400
+     - R180, MX
+   * - mesh class 2, cameras 0 to 3
+     - 5.400, 32.562, 49.518, 76.680
+     - 108.096
+     - MY, R0
+   * - mesh class 3, cameras 0 to 3
+     - 93.636, 120.798, 137.754, 164.916
+     - 108.096
+     - MY, R0
+   * - statistics parts 0 and 1
+     - 181.872, 211.140
+     - 106.656
+     - MY, R0
+   * - statistics parts 2 and 3
+     - 181.872, 211.140
+     - 128.496
+     - MY, R0
+
+The band between the rows is 60.7 um high (y 47.4 to 108.1 um) and holds the same units in the same places as in ``portia_lsc``. With the 2 um halos, global placement finds 14,306 um2 of free rows, against 13,259 um2 that the synthesized cells need at the placement density of 0.65, so about 1,050 um2 are left at global placement (run r30-3). The spare groups (about 87 um2) take 133 um2 of that. After repair and the clock tree the cells grow to about 10,300 um2, 72% of the free rows, which detailed placement takes at the same density limits as in ``portia_lsc``. The density stays at 0.65, the value at which ``portia_lsc`` was closed (design review, DR-C2).
+
+The pins keep their sides and order. The pixel pins lie in 52 um spans centred on the west and east edges (y 51.8 to 103.8 um), so that the east pins stay below the statistics stack's halo. The statistics pins, ``noc_clk`` and ``noc_rst_n`` lie on the east half of the north edge (x 116.6 to 227.9 um), ``pix_clk`` and ``pix_rst_n`` within 4 um of the centre of the south edge, and the scan pins in the root gap, ``scan_en`` and ``scan_in`` west of the clock and ``scan_out`` east of it. The root gate row stands in the root gap two rows above the south macros, as in ``portia_lsc``, and the gated regions, the power grid's straps and the spare lattice follow the same rules.
+
+The SoC's bumps over the derivative are 16 um pads on the 43.2 um grid at x = 34.2 + 43.2 i um (i = 0 to 4) and y = 16.2 + 43.2 j um (j = 0 to 3), with VDD where i + j is odd, so 10 VDD and 10 VSS bumps. Four rows fit the die's height, and the VDD bump at (207.0, 145.8) um covers the upper pair of the statistics stack.
+
 Budgets
 -------
 
