@@ -21,3 +21,25 @@ portia_lsc,setup_slack_ns,0.003633
 portia_lsc,synth_cells,47328
 portia_lsc,timed_endpoints,57972
 portia_lsc,wire_length_um,483369
+portia_lsc_compact,bench_cycles,34330
+portia_lsc_compact,bench_idle_end_ns,27451.6
+portia_lsc_compact,bench_idle_start_ns,25351.6
+portia_lsc_compact,bench_latency_cycles,12
+portia_lsc_compact,bench_load_end_ns,25153.2
+portia_lsc_compact,bench_load_start_ns,5483.6
+portia_lsc_compact,bench_pixels_per_cycle,2
+portia_lsc_compact,bench_records_dropped,0
+portia_lsc_compact,cell_area_um2,10299.7
+portia_lsc_compact,cell_power_mw,18.4233
+portia_lsc_compact,core_area_um2,22345.9
+portia_lsc_compact,die_area_um2,36279.7
+portia_lsc_compact,excepted_endpoints,538
+portia_lsc_compact,exceptions,13
+portia_lsc_compact,hold_slack_ns,0.004515
+portia_lsc_compact,max_delays_ns,0.8
+portia_lsc_compact,period_ns,0.8
+portia_lsc_compact,power_mw,80.0038
+portia_lsc_compact,setup_slack_ns,0.016201
+portia_lsc_compact,synth_cells,47328
+portia_lsc_compact,timed_endpoints,57962
+portia_lsc_compact,wire_length_um,471974
