@@ -72,7 +72,7 @@ proc signal_input {inst} {
 }
 
 # a port buffer carries the port's name, with its bus brackets as underscores, and sits on the port's net, or behind
-# hold buffers that a later repair put between the port and it
+# hold or limit buffers that a later repair put between the port and it (a pin across a macro row needs the latter)
 proc port_buffer {inst name} {
   if {![regexp {^(.+)_buffer[0-9]*$} $name -> base]} { return 0 }
   foreach iterm [$inst getITerms] {
@@ -81,13 +81,35 @@ proc port_buffer {inst name} {
       foreach bterm [$net getBTerms] {
         if {[string map {[ _ ] _} [$bterm getName]] eq $base} { return 1 }
       }
-      if {![$iterm isInputSignal]} break
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^hold[0-9]+$} [[$driver getInst] getName]]} break
-      set net [[signal_input [$driver getInst]] getNet]
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(hold|load_slew|wire)[0-9]+$} [[$driver getInst] getName]]} break
+        set net [[signal_input [$driver getInst]] getNet]
+        continue
+      }
+
+      # toward an output port: the net's one load, if it is such a buffer
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend loads [$load getInst] }
+      }
+      if {[llength $loads] != 1 || ![regexp {^(hold|load_slew|wire)[0-9]+$} [[lindex $loads 0] getName]]} break
+      set net NULL
+      foreach output [[lindex $loads 0] getITerms] {
+        if {[$output isOutputSignal]} { set net [$output getNet] }
+      }
     }
   }
   return 0
+}
+
+# repair names a buffer on a tie cell's net after the pin that it serves (u_macro_72721 on a tied wd_in pin of a
+# statistics macro whose tie stands beyond the limits)
+proc tie_buffer {inst} {
+  set input [signal_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+  set driver [[$input getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [cell_kind [[$driver getInst] getMaster]] eq "tie"}
 }
 
 proc clock_driven {inst} {
@@ -105,7 +127,8 @@ set classes {
   placement_repair "global placement" {$kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name] && $early}
   spares "global placement" {[regexp {^spare_[0-9]{3}_} $name]}
   tie_cells "synthesis, placement" {$kind eq "tie" && ![string match spare_* $name]}
-  limit_repair "placement to eco" {$kind in {buffer inverter} && [regexp {^(load_slew|wire)[0-9]+$} $name]}
+  limit_repair "placement to eco" {$kind in {buffer inverter} && ([regexp {^(load_slew|wire)[0-9]+$} $name] ||
+    ($source eq "TIMING" && [regexp {_[0-9]+$} $name] && [tie_buffer $inst]))}
   setup_repair "placement, clock tree" {$source eq "TIMING" && !$early &&
     (($kind in {buffer inverter} && [regexp {^rebuffer[0-9]+$} $name]) ||
      ($kind in {logic buffer inverter} && [regexp {^remap[0-9]+$} $name]))}
