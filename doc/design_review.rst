@@ -271,7 +271,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - The bump grid at y = 41.4 + 43.2 j um fits three rows (15 bumps), where an origin between y 8.0 and 17.9 um fits four. At 80 mW each VSS bump then carries 16.3 mA against 9.5 mA over ``portia_lsc``, and a model of the M8 and M9 mesh gives a VSS drop 1.31 to 1.46 times that of ``portia_lsc``.
      - medium
      - The grid is at y = 16.2 + 43.2 j um with VDD where i + j is odd: 20 bumps (10 VDD, 10 VSS), with the VDD bump at (207.0, 145.8) um over the stack's upper pair.
-     - sign-off ir of ``portia_lsc_compact`` fed at these bumps
+     - sign-off ir of ``portia_lsc_compact`` fed at these bumps (signoff-21: 0.99% on VDD, 0.94% on VSS)
    * - DR-C5
      - The integration notes give only the figures of ``portia_lsc`` (an outline at 52% fixed at RTL freeze, bumps at y = 23.4 + 43.2 j um, pins and outline equal to releases 1.3 and 1.4, the spare figures and the view names).
      - low

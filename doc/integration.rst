@@ -151,3 +151,14 @@ A metal-only ECO picks the groups nearest to the logic that it changes, lifts ea
 Release 1.4 was such an ECO on revision B (``runs/eco2.rst``, rebuilt from commit 8628c70). It used 114 spare cells of 32 groups, and the spare list of its views marked each used cell (column ``used``). In revision C the statistics switch is in the RTL and every spare is unused again. What release 1.4 found applies to any later ECO. The groups stand 28 um apart, and an x1 spare output or a spare flop's QN reaches the 80 ps slew limit at about 25 um of wire, so a signal crosses to the next group through that group's BUFx2, and a weak net of the block is tapped through a spare buffer beside its driver. A spare flop that implements a register of another root gate's region takes that region's leaf net, since the equivalence proof pairs next-state functions under each gate's enable; release 1.4 moved five clock pins for that, and kept the scan links into and out of the moved flops in hold with spare gates. The direct proof of a netlist with used spare flops runs on a copy in which those flops carry the names of the registers that they implement. That ECO changed the masks of V1 and M2 to V6 and M7, since the router routes the touched nets on every signal layer. Release 2.0.1 has 71 complete groups, with every register within 16.34 um of one.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.
+
+Compact derivative
+------------------
+
+From release 3.0 the block is also delivered as the level ``portia_lsc_compact`` for an SoC with a smaller slot. It is the same design: the module is still ``portia_lsc``, with the same ports, function, constraints, port budgets, clocks, resets, scan chains and timing targets, so everything above holds for it except the outline, the pin positions and the bumps given here. The top instantiates it as ``portia_lsc`` and reads the derivative's views in place of the released ones.
+
+The die is 233.28 x 155.52 um (36,279.7 um2), 3:2, and its core stands 5.4 um inside. The outline is set by the derivative's area limit of 36,500 um2 rather than by a utilization, and the synthesized netlist fills 66% of the core at the floorplan. Pins keep the sides and groups of the released block on M4 and M5. The pixel pins lie in 52 um spans centred on the west and east edges (y 51.8 to 103.8 um), the statistics pins, ``noc_clk`` and ``noc_rst_n`` on the north edge east of x = 116.6 um, and ``pix_clk``, ``pix_rst_n`` and the scan pins around the centre of the south edge. The exact positions are those of the abstract.
+
+The supply mesh is that of the released block (M9 VDD straps at x = 12.6 + 5.4 k um). The SoC's bumps over the derivative are 16 um pads on the 43.2 um grid at x = 34.2 + 43.2 i um (i = 0 to 4) and y = 16.2 + 43.2 j um (j = 0 to 3), with VDD where i + j is odd: 10 VDD and 10 VSS bumps, and a VDD bump over the statistics macros in the north-east corner. The top row of pads reaches past the core, where the straps end, and feeds them up to there. At the workload's power the static drop inside the derivative is 0.99% on VDD and 0.94% on VSS (sign-off run signoff-21).
+
+``make views LEVEL=portia_lsc_compact`` builds the derivative's hand-off in ``build/portia_lsc_compact/views``, with the same file names as the released views (``portia_lsc.gds``, ``portia_lsc.lef``, ``portia_lsc_ss.lib`` and so on), and ``make check-views LEVEL=portia_lsc_compact`` checks them as above. The derivative carries 66 complete spare groups (792 cells), with every register within 15.55 um of one, listed in its ``portia_lsc.spares.csv``.

@@ -664,3 +664,57 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,267
      - release.rst (SIGNOFF PASS, 29 passed; every project check passed; bars passed)
+   * - r30-1
+     - global route, ``portia_lsc_compact``, released rows with 10.4 um channels
+     - +9.3
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 10,407
+     - release_3_0.rst
+   * - r30-2
+     - global route, ``portia_lsc_compact``, statistics stack in the band
+     - -2.1
+     - -6.4
+     - +6.1
+     - 0
+     - 
+     - 10,467
+     - release_3_0.rst
+   * - r30-3
+     - ECO stage, ``portia_lsc_compact``, the specification's floorplan
+     - +8.7
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,300
+     - release_3_0.rst
+   * - signoff-20
+     - whole sign-off of r30-3
+     - +16.2 (func SS)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 10,300
+     - release_3_0.rst (FAIL: electrical, ir feed points, no record)
+   * - r30-4
+     - ECO stage, ``portia_lsc_compact``, constant outputs and routed hold in the ECO
+     - +8.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,300
+     - release_3_0.rst
+   * - signoff-21
+     - whole sign-off of r30-4 with ``--record``
+     - +16.2 (func SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,300
+     - release_3_0.rst (SIGNOFF PASS, 28 passed)
