@@ -1,4 +1,4 @@
-FLOW_DIR ?= $(LEVEL_BUILD)/flow
+FLOW_DIR = $(LEVEL_BUILD)/flow
 NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 FUNC_SDC ?= constraints/$(TOP).func.sdc
 SHIFT_SDC ?= constraints/$(TOP).shift.sdc
