@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 3.0 (compact derivative)
+--------------------------------
+
+Release 3.0 adds the level ``portia_lsc_compact``: revision C as released in 2.0.1, the same RTL, constraints, grade and testbench, hardened a second time in a 3:2 die of 233.28 x 155.52 um (36,279.7 um2) for a second SoC whose slot holds at most 36,500 um2. Its module, ports, pin sides and order, port budgets and every target are those of ``portia_lsc``, which keeps release 2.0.1's layout byte for byte. Both levels are rebuilt from synthesis by ``make signoff`` from a clean checkout of commit b4c5144 and released by ``signoff run signoff/LEVEL.toml --release``.
+
+Changes from release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The level ``portia_lsc_compact`` with its own settings (``flow/portia_lsc_compact.mk``), sign-off configuration and build folder. The layout scripts are shared, and ``make signoff`` runs every level (specification, section Compact derivative; DR-C1 to DR-C9).
+- Macro placement takes the statistics channel as a setting of its own and can place the statistics stack in the band. The feed points of the bumps take the level's grid and stop at the core's edge, where the M9 straps end.
+- The ECO stage gives a constant output's buffer the port buffer's cell beyond 40 um from its pin, and repairs hold once more on the routed wires when it is under its 5 ps margin. Neither changes ``portia_lsc``'s layout.
+- The floorplan and outline checks take the level's utilization and its locked die area, and each refuses a die over 36,500 um2. CI adds the derivative's lock, placement, early sign-off and floorplan check.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - whole sign-off of r30-3 (signoff-20)
+     - 26 checks passed; electrical failed on ``m_stat_tuser[3]`` (88.7 ps at SS), ir refused feed points past the M9 straps, and the level had no record yet (``runs/release_3_0.rst``)
+   * - whole sign-off of r30-4 with ``--record`` (signoff-21)
+     - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; its figures are in ``runs/signoff.csv``
+   * - ``make checks`` and ``make equivalence-final`` on r30-4
+     - every check passed, check-timing-model within 1.65 ps at every port, corner and mode; the equivalence checker proved the final netlist equal to the RTL
+   * - ``make signoff`` at b4c5144 (run release-9)
+     - both levels SIGNOFF PASS with 29 checks (the record of figures among them), frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` passed every check and ``make equivalence-final`` proved each final netlist; ``make signoff`` ended with status 0. The layouts are r201-8's and r30-4's byte for byte
+   * - ``signoff run signoff/portia_lsc_compact.toml --release`` and ``signoff run signoff/portia_lsc.toml --release`` (run release-9b, a second clean clone of b4c5144 with the same layouts)
+     - SIGNOFF PASS, 29 checks passed at each level, the same five not applicable; exit status 0 for each. Release 3.0 signs off at both levels
+
+Figures
+~~~~~~~
+
+The figures are those of the README's two columns, and ``runs/release_3_0.rst`` sets the derivative's against ``portia_lsc``'s: setup at SS +16.2 ps against +3.6 ps, hold at FF +4.5 ps against +4.3 ps, standard cells 18.42 mW at full load and 10,300 um2, wire 471,974 um, and static drop 0.99% and 0.94% at its 20 bumps.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` stays removed, since no item is open under it. The open items are those of the README: release 2.0.1's items, which hold for both levels, and for the derivative the ECO extraction's hold correlation inside its margin by 0.47 ps, the rule for constant outputs that rests on two layouts, and its setup repair cells, whose cause was not analysed.
+
+Views
+~~~~~
+
+``make views LEVEL=portia_lsc_compact`` writes the derivative's hand-off views into ``build/portia_lsc_compact/views``, with the file names of ``portia_lsc``'s, since the module is the same. ``make views`` still writes ``portia_lsc``'s into ``build/views`` (integration notes, section Compact derivative).
+
 Release 2.0.1 (revision C, 1.25 GHz)
 ------------------------------------
 
@@ -37,7 +85,7 @@ Verdicts
 Figures
 ~~~~~~~
 
-The figures are those of the README's release 2.0.1 column (signoff-19 and ``make checks`` on run r201-8), and ``runs/release_2_0_1.rst`` sets them against release 2.0: setup at SS +3.6 ps, hold at FF +4.3 ps, standard cells 18.43 mW at full load and 10,267 um2, and every timing model within 2.3 ps of flat timing.
+The figures are those of the README's ``portia_lsc`` column (signoff-19 and ``make checks`` on run r201-8), and ``runs/release_2_0_1.rst`` sets them against release 2.0: setup at SS +3.6 ps, hold at FF +4.3 ps, standard cells 18.43 mW at full load and 10,267 um2, and every timing model within 2.3 ps of flat timing.
 
 Open items
 ~~~~~~~~~~
@@ -88,7 +136,7 @@ Verdicts
 Figures
 ~~~~~~~
 
-The figures are those of the README's release 2.0 column (signoff-14 and ``make checks`` on run revc-1), and ``runs/revision_c.rst`` sets them against release 1.4 with the limit of the grade: the routed layout meets setup at SS down to about 788 ps, and the worst path is search lane 0's squared hue step.
+The figures come from signoff-14 and ``make checks`` on run revc-1, and ``runs/revision_c.rst`` gives them and sets them against release 1.4 with the limit of the grade: the routed layout meets setup at SS down to about 788 ps, and the worst path is search lane 0's squared hue step.
 
 Open items
 ~~~~~~~~~~
@@ -133,7 +181,7 @@ The run rebuilt revision B's layout of run revb-4 and the ECO's layout of run ec
 Figures
 ~~~~~~~
 
-The figures are those of the README's release 1.4 column (run signoff-11 and ``make eco2-checks`` on run eco2-2), and ``runs/eco2.rst`` sets them against release 1.3.
+The figures come from run signoff-11 and ``make eco2-checks`` on run eco2-2, and ``runs/eco2.rst`` gives them and sets them against release 1.3.
 
 Open items
 ~~~~~~~~~~
@@ -180,7 +228,7 @@ The run rebuilt the layout of run revb-4 byte for byte (``7_eco.def`` and the fi
 Figures
 ~~~~~~~
 
-The figures are those of the README's release 1.3 column (run signoff-9 and ``make checks`` on run revb-4), and ``runs/revision_b.rst`` sets them against release 1.2.
+The figures come from run signoff-9 and ``make checks`` on run revb-4, and ``runs/revision_b.rst`` gives them and sets them against release 1.2.
 
 Open items
 ~~~~~~~~~~

@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Release 3.0 (runs release-9 and release-9b)
+-------------------------------------------
+
+The release run release-9 started from a clean clone of commit b4c5144, with an empty build folder and an empty HOME, and ran ``make signoff`` at eight threads (148 minutes) for both levels: synthesis, each level's layout stages, views, whole sign-off, ``make checks`` and ``make equivalence-final``. ``portia_lsc``'s ``7_eco.def`` and ``7_eco.v`` are run r201-8's byte for byte, and ``portia_lsc_compact``'s are run r30-4's, so its figures are those of signoff-19 and signoff-21. The release bars ran beside it, in release-9b: a second clean clone of the same commit built both layouts with ``make eco views`` (each again byte for byte r201-8's and r30-4's) and ran ``signoff run signoff/LEVEL.toml --release`` for each level in a folder of its own (67 minutes for both). CI ran on a clean clone of commit c588f42, which differs from b4c5144 in a tools document and the layout folder's assignment (23 passed, 0 failed, 16 minutes 47 seconds).
+
+The whole sign-off of each level in release-9, with the record of figures::
+
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 334 s
+    PASS  ir           2 of 2 items passed, 1514 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks and proof of ``portia_lsc_compact`` in release-9 (those of ``portia_lsc`` equal release-7's)::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 10.72 (limit 28)
+    full load 18.375 mW, idle 0.919 mW, idle_power_pct 5.0 (limit 15)
+    check-outline: 233.280 x 155.520 um (36279.7 um2, at most 36500), ratio 1.5000, 66.30% at the floorplan and 71.52% final
+    RESET X PASS
+    SCAN SHIFT PASS
+    check-spares: 66 complete groups, every register within 20 um of one
+    check-timing-model: portia_lsc_ss.lib within 5 ps of flat timing at SS
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    Verdict: EQUIVALENT (exit 0)
+    make_signoff_rc=0
+
+The release bars in release-9b::
+
+    PASS  slack        36 of 36 items passed, 397 s
+    PASS  gatesim      24 of 24 items passed, 1529 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+    PASS  slack        36 of 36 items passed, 483 s
+    PASS  gatesim      24 of 24 items passed, 1344 s
+    PASS  drc          3 of 3 items passed, 1554 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+
+Every check passed at every corner and mode at both levels, ``make signoff`` ended with status 0, and the release bars passed with exit status 0 at each level. CI also ran on a clean clone of b4c5144 itself (23 passed, 0 failed, 17 minutes 7 seconds). No item is open in ``signoff/pending``, so release 3.0 signs off at both levels by the specification's definition.
+
+The earlier run release-8 (commit 15cb2de) passed ``portia_lsc`` whole and was stopped when the compact level was found built in ``portia_lsc``'s layout folder (``runs/release_3_0.rst``).
+
 Release 2.0.1 (run release-7)
 -----------------------------
 

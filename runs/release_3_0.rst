@@ -89,6 +89,11 @@ Run r30-4 is r30-3 with the new ECO stage (setup +8.7 ps, hold +5.2 ps in the st
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS portia_lsc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release runs
+------------
+
+The first release run, release-8, started ``make signoff`` from a clean clone of commit 15cb2de. ``portia_lsc`` passed whole (SIGNOFF PASS with 29 checks, every project check, the final netlist proved, its layout r201-8's byte for byte), but the run of the compact level inherited the layout folder that make had exported for ``portia_lsc`` and built the derivative in ``build/flow``, where its own sign-off configuration does not look. The run was stopped. The layout folder is now set by the level alone (commit b4c5144), and release-9 started again from a clean clone of that commit (``runs/release.rst``).
+
 Figures
 -------
 

@@ -718,3 +718,30 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,300
      - release_3_0.rst (SIGNOFF PASS, 28 passed)
+   * - release-8
+     - ``make signoff`` from a clean clone of 15cb2de, stopped
+     - +3.6 (func SS, ``portia_lsc``)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 10,267
+     - release_3_0.rst (``portia_lsc`` SIGNOFF PASS with 29; the compact level built in the wrong folder)
+   * - release-9
+     - ``make signoff`` from a clean clone of b4c5144, both levels, and the project's checks
+     - +3.6 and +16.2 (func SS)
+     - 0
+     - +4.3 and +4.5 (FF)
+     - 0
+     - 0
+     - 10,267 and 10,300
+     - release.rst (SIGNOFF PASS, 29 passed at each level; every project check passed)
+   * - release-9b
+     - both layouts from a second clean clone of b4c5144, and the release bars of each level
+     - +3.6 and +16.2 (func SS)
+     - 0
+     - +4.3 and +4.5 (FF)
+     - 0
+     - 0
+     - 10,267 and 10,300
+     - release.rst (SIGNOFF PASS, 29 passed at each level; bars passed)
