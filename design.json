@@ -67,7 +67,9 @@
       "+test=backpressure",
       "+test=mixed_random +seed=1 +seeds=2",
       "+test=bypass +then=stats_off",
-      "+test=short_frames"
+      "+test=short_frames",
+      "+test=short_last_block",
+      "+test=best_order"
     ]
   },
   "spec": "doc/specification.rst",
