@@ -63,13 +63,11 @@
       "+test=reset_alone",
       "+test=reset_minimum",
       "+test=config_mid_frame",
-      "+test=extreme_values",
+      "+test=extreme_values +then=short_last_block",
       "+test=backpressure",
       "+test=mixed_random +seed=1 +seeds=2",
       "+test=bypass +then=stats_off",
-      "+test=short_frames",
-      "+test=short_last_block",
-      "+test=best_order"
+      "+test=short_frames +then=best_order"
     ]
   },
   "spec": "doc/specification.rst",
