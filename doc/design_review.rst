@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Rows DR-41 to DR-47 come from the review of release 2.0.1's output buffer on the NoC side (commit 5778b71), in which ``m_stat_tready`` drives one register and a two-entry beat queue selects the beat at the pins. Its reviewer had no part in the change and ran release 2.0's NoC side and the change's side by side in a directed bench that holds the top level's reset synchronizers and ``m_stat_tvalid`` gate: back-pressure of 1 to 7 cycles on each beat of a record, a sink that waits for valid, ``m_stat_tready`` toggling in both phases and at random, ``noc_rst_n``, ``pix_rst_n`` and both in each beat with records written as early as the release allows, a whole record held through ``pix_rst_n`` after 0 to 7 beats taken, the FIFO filled under back-pressure and drained, and resets of 16 to 24 cycles of both clocks at random times, also from random start states. The bench found each of five faults planted in a copy of the change. The whole block was compared with release 2.0's in four states over the locked testbench's twelve runs at two seeds and six settings of ``m_stat_tready`` (288 runs), and over 70 pairs of runs of a block bench with random line lengths, cameras, back-pressure and resets. No run broke the protocol, split a record or changed its content or order. With ``m_stat_tready`` held high the record streams were equal, the change's one ``noc_clk`` cycle later. They differed only in which records a full FIFO dropped (every record still sent or counted), in which records a reset cut, and after ``pix_rst_n``, where the change also sends the record that stands whole in its record buffer. The layout rows come from full layout runs of release 2.0, of the change and of three patched versions. Row DR-48 comes from the review of release 2.0.1's statistics write stage (commit b8575b2), which registers the line sums already steered to the fields of their Bayer row. Its reviewer had no part in the change and compared the whole block with that of commit 5778b71 side by side, every output port and every pin of the four statistics macros in every cycle, over the locked testbench's runs at 909 and 800 ps with ten more seeds each, runs with ``pix_rst_n`` pulled low around block ends, and 40 runs with a camera change on every line, blocks of 32 to 128 pixels and dark-green pixels, and the two statistics units alone over 160 million cycles with block ends 1 to 8 cycles apart, first accumulations, records read again right after their own write, stream-out and best-candidate reads against accumulations, fields that wrap, and resets in the cycle of the read's return, of the write and right after it. No output or macro pin differed in any cycle, and the change adds no register with a reset, so it showed no fault. Its equality with the previous RTL rests on these simulations, since the equivalence checker did not decide it. Rows DR-C1 and DR-C2 come from the review of the plan of the compact derivative (release 3.0), in which the same design is hardened a second time in a smaller die. Rows DR-C3 to DR-C9 come from the review of its floorplan as the specification gives it (section Compact derivative), held after the trials at global placement and global route and before any layout of it was routed. Its reviewer had no part in the floorplan and had only the documents and the kit's macro and technology abstracts. The reviewer recomputed the die, core and site grid, the macro positions, gaps, orientations and channel tracks, the rows in the band and the root gap, the pin spans, the root gap for the clock and scan pins, the bump grid with a static drop model of the M8 and M9 mesh, and the spare lattice. The die, the macro positions, the mesh channels' tracks, the rows (14,421 um2 by geometry), the root gap, the statistics pins, the bump phase on the VDD straps and the spare rule showed no fault. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
+The plan was reviewed against the requirements before any design work, by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the change made and the test or run that covers it. Rows DR-1 to DR-10 come from that review. Rows DR-11 to DR-15 were found later, from a second reading of the plan. Rows DR-16 to DR-18 come from the review of the clock gate in each memory wrapper, a change made after the RTL freeze because of the static drop. Rows DR-19 to DR-22 come from the review of the clock gates on the FIFO's words, a change made for release 1.1 because the 2,048 word registers drew 2.7 mW of the 19.9 mW of standard-cell power on a clock that ran in every cycle. Rows DR-23 to DR-26 come from the review of the correction bypass of release 1.2, a change made as a functional ECO on the routed database of release 1.1. Rows DR-27 to DR-30 come from the review of revision B (release 1.3), in which release 1.2's sources became the block's and DR-26 was fixed in the RTL. Its reviewer had no part in the change and worked through a single-beat frame right after ``pix_rst_n`` with BYPASS set before the reset, single-beat frames back to back on one camera and interleaved over four, a single-beat frame in the first cycle after the reset, a frame ending while its previous record waits behind a block row's stream-out, a start of frame that ends an open frame, each reset alone and both together at 16 cycles from random offsets, the search's root gate when the configuration unit takes a start of frame, the range of the new counter, the dropped count against FIFO drops and ``noc_rst_n`` in the same cycle, and the region's busy and idle. None of these showed a fault in the change. Rows DR-23 and DR-26 give their outcome in revision B. The reviewer worked through BYPASS changed between back-to-back frames of one camera with the previous frame's beats in the pipeline and its last row being scored, CONTROL writes between and inside lines of the same and of another camera and around a start of frame, ``pix_rst_n`` in mid-traffic with BYPASS set and a beat in the first cycle after it, BYPASS with mesh_written, with row_skipped and with no scored row, four cameras interleaved, and the reference unit's timing against a change of the scored camera. None of these showed a fault in the RTL change. Rows DR-31 to DR-36 come from the review of the statistics switch of release 1.4 (STATS_OFF), planned as a metal-only ECO on the layout of revision B and reviewed before its RTL was written. Its reviewer had no part in the change and simulated the planned RTL on a scratch copy with a directed bench: STATS_OFF set and cleared between back-to-back frames of one camera with the last row still streaming, CONTROL writes right before and right after a start of frame and inside a first line, all four combinations with BYPASS, four cameras with mixed settings and short lines, a suppressed row against a full FIFO and against ``noc_rst_n``, ``pix_rst_n`` with STATS_OFF set and a start of frame or a header in the first ready cycle, and single-beat frames of block height 1 with alternating settings, both spaced and back to back. Every record and dropped count followed the rule, and the best-candidate records equalled those of the unpatched RTL. Rows DR-37 to DR-40 come from the review of revision C's timing plan (release 2.0, ``pix_clk`` at 800 ps), held before its RTL was committed. Its reviewer had no part in the plan and compared the planned statistics unit with revision B's side by side over 189 random and aimed runs (block ends 1 to 8 cycles apart on one and on alternating cameras, a record read again right after its own write, first accumulations, stream-out and best-candidate reads against accumulations, and resets in the cycle of the read's return, of the write and right after), and the whole block against release 1.4's over 72 runs of 300,000 ``pix_clk`` cycles with a camera change on every line in half of them, mesh writes inside lines to every class, CONTROL words with BYPASS and STATS_OFF around starts of frame, and both resets alone in mid-traffic. No output or macro pin differed in any cycle, so neither planned RTL change showed a fault. The reviewer also recomputed the budgets at 800 ps with the grade's derates. Rows DR-41 to DR-47 come from the review of release 2.0.1's output buffer on the NoC side (commit 5778b71), in which ``m_stat_tready`` drives one register and a two-entry beat queue selects the beat at the pins. Its reviewer had no part in the change and ran release 2.0's NoC side and the change's side by side in a directed bench that holds the top level's reset synchronizers and ``m_stat_tvalid`` gate: back-pressure of 1 to 7 cycles on each beat of a record, a sink that waits for valid, ``m_stat_tready`` toggling in both phases and at random, ``noc_rst_n``, ``pix_rst_n`` and both in each beat with records written as early as the release allows, a whole record held through ``pix_rst_n`` after 0 to 7 beats taken, the FIFO filled under back-pressure and drained, and resets of 16 to 24 cycles of both clocks at random times, also from random start states. The bench found each of five faults planted in a copy of the change. The whole block was compared with release 2.0's in four states over the locked testbench's twelve runs at two seeds and six settings of ``m_stat_tready`` (288 runs), and over 70 pairs of runs of a block bench with random line lengths, cameras, back-pressure and resets. No run broke the protocol, split a record or changed its content or order. With ``m_stat_tready`` held high the record streams were equal, the change's one ``noc_clk`` cycle later. They differed only in which records a full FIFO dropped (every record still sent or counted), in which records a reset cut, and after ``pix_rst_n``, where the change also sends the record that stands whole in its record buffer. The layout rows come from full layout runs of release 2.0, of the change and of three patched versions. Row DR-48 comes from the review of release 2.0.1's statistics write stage (commit b8575b2), which registers the line sums already steered to the fields of their Bayer row. Its reviewer had no part in the change and compared the whole block with that of commit 5778b71 side by side, every output port and every pin of the four statistics macros in every cycle, over the locked testbench's runs at 909 and 800 ps with ten more seeds each, runs with ``pix_rst_n`` pulled low around block ends, and 40 runs with a camera change on every line, blocks of 32 to 128 pixels and dark-green pixels, and the two statistics units alone over 160 million cycles with block ends 1 to 8 cycles apart, first accumulations, records read again right after their own write, stream-out and best-candidate reads against accumulations, fields that wrap, and resets in the cycle of the read's return, of the write and right after it. No output or macro pin differed in any cycle, and the change adds no register with a reset, so it showed no fault. Its equality with the previous RTL rests on these simulations, since the equivalence checker did not decide it. Rows DR-C1 and DR-C2 come from the review of the plan of the compact derivative (release 3.0), in which the same design is hardened a second time in a smaller die. Rows DR-C3 to DR-C9 come from the review of its floorplan as the specification gives it (section Compact derivative), held after the trials at global placement and global route and before any layout of it was routed. Its reviewer had no part in the floorplan and had only the documents and the kit's macro and technology abstracts. The reviewer recomputed the die, core and site grid, the macro positions, gaps, orientations and channel tracks, the rows in the band and the root gap, the pin spans, the root gap for the clock and scan pins, the bump grid with a static drop model of the M8 and M9 mesh, and the spare lattice. The die, the macro positions, the mesh channels' tracks, the rows (14,421 um2 by geometry), the root gap, the statistics pins, the bump phase on the VDD straps and the spare rule showed no fault. Rows DR-S1 to DR-S8 come from the review of the statistics unit's repair of release 3.1 (commit e493ada), the second accumulation slot and the wait of a row for its camera's earlier best-candidate record. Its reviewer had no part in the change and had only the requirements, the specification and the interface. The reviewer worked, cycle by cycle, one-beat last blocks followed by 3-beat lines, two cameras with 32 and 128 pixel blocks interleaved line by line, configuration beats inside lines, lines of 1 and 2 beats, a row that ends on a pair of block ends, ``pix_rst_n`` during a wait, STATS_OFF rows that wait, several cameras' records pending while a row waits, single-beat frames of block height 1 started 30 cycles apart, and frames ended by a start of frame. The claim that only lines of fewer than 3 beats can fill both slots held, as did the order of records of one camera and the absence of a deadlock under the rules as now written. Run names refer to the testbench runs (``+test=NAME``) and to the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,43 @@ The plan was reviewed against the requirements before any design work, by readin
      - low
      - The specification states the margin at global placement with the spares, and the cell area after repair and the clock tree against the free rows.
      - run r30-3 (10,287 um2 of cells at global route, 71.3% of the core with the macros)
+   * - DR-S1
+     - A line's short last block leaves no cycle free for stream-out, so the claim of 13 free cycles in every block is false there, and 3-beat lines that follow each other keep the statistics macros busy in every cycle.
+     - low
+     - The specification says every full block, and that lines of 3 to 5 beats hold stream-out off while they continue.
+     - this review
+   * - DR-S2
+     - With the second slot the documents did not say when a block end sets its column's mask bit and is tested for a first accumulation. A camera's 17-beat pair followed by another camera's 3-beat lines of one row (block height 2) brings the second line's block end of column 0 one cycle before the first line's first write, so a test at the write would overwrite the first line's sums, and a bit set at the write would miss a column at the row end.
+     - medium
+     - The specification says that a block end sets the bit and is tested when it enters either slot, and that its read follows the write of every accumulation ahead of it.
+     - run ``short_last_block`` (a row of two 17-beat lines); the case with the other camera is not run
+   * - DR-S3
+     - A frame that ended while its settings could not be loaded, followed by a start of frame whose row ends at once, would make a row wait forever if an ended frame that is not loaded counted as owing a record, since it is replaced unscored.
+     - medium
+     - The specification says that only an ended frame whose settings are loaded owes a record, and an open loaded frame that the row's own start of frame ends.
+     - this review; run ``short_frames`` with the order check of every run
+   * - DR-S4
+     - A best-candidate record dropped under back-pressure or ``noc_rst_n`` is never written, so a row that waited for it to be written would wait forever.
+     - medium
+     - The row waits until the record has left the search, sent or dropped and counted.
+     - this review
+   * - DR-S5
+     - The documents did not say whether a row that waits is scored, or whether its frame's record can leave ahead of the row's block records when the frame loads in the cycle the wait ends, and a scored row would end its pass up to about 450 cycles after its end.
+     - medium
+     - A row that waits is never scored, since its frame cannot be loaded before the earlier record has left. It sets row_skipped, and its frame's record follows its block records.
+     - run ``best_order`` (frame 1's record with rows 0 and row_skipped after its block records)
+   * - DR-S6
+     - A start of frame that arrives while a row waits clears the camera's mask. The documents did not say whether the waiting row takes its mask, frame number and STATS_OFF bit at its end or when it starts to stream out.
+     - medium
+     - The row takes them at its end, as any row does. A line that reaches a column of the waiting row before stream-out has read it can overwrite its record (interface, section Operating rules).
+     - this review
+   * - DR-S7
+     - The specification said that a row's stream-out starts at its end, which is false for a row that waits, and the clock gate's list of work in flight named no queued accumulation.
+     - low
+     - Stream-out starts at the row's end or when its wait ends, and the list names a pending or queued accumulation.
+     - this review
+   * - DR-S8
+     - The interface bounds when a frame gets its best-candidate record at 32 and 16 cycles, and the specification at 21 and 20 cycles.
+     - low
+     - No change. The interface's bounds hold for any depth of the pipeline ahead of the search, and the specification gives this pipeline's figures.
+     - run ``short_frames``

@@ -102,7 +102,7 @@ Ports
 Input stream
 ------------
 
-Every beat is either a pixel beat (``s_pix_tuser[4]`` low) or a configuration beat (``s_pix_tuser[4]`` high). A beat is accepted in a cycle in which ``s_pix_tvalid`` and ``s_pix_tready`` are both high. Lines and configuration packets are sent whole. Configuration beats may also appear inside a line. They take a slot of the pipeline and never reach the output.
+Every beat is either a pixel beat (``s_pix_tuser[4]`` low) or a configuration beat (``s_pix_tuser[4]`` high). A beat is accepted in a cycle in which ``s_pix_tvalid`` and ``s_pix_tready`` are both high. Lines and configuration packets are sent whole. Configuration beats may also appear inside a line. A packet's beats are contiguous, so no pixel beat comes inside a packet. They take a slot of the pipeline and never reach the output.
 
 .. list-table:: ``s_pix_tuser`` on pixel beats
    :header-rows: 1
@@ -131,7 +131,7 @@ Every accepted pixel beat leaves on ``m_pix`` exactly 12 ``pix_clk`` cycles afte
 Configuration packets
 ---------------------
 
-A configuration packet is a header beat followed by data beats, all with ``s_pix_tuser[4]`` high, and ends with ``s_pix_tlast``. The header beat has ``s_pix_tuser[2]`` high (start of packet) and every data beat has it low. The camera in ``s_pix_tuser[1:0]`` of the header selects the camera that the packet configures. The camera bits of data beats are ignored. A beat with ``s_pix_tuser[2]`` high always starts a new packet, abandoning any packet in progress. After ``pix_rst_n``, configuration beats are discarded until a header arrives. A header with ``s_pix_tlast`` is a packet without data. Packets of an unknown type are discarded.
+A configuration packet is a header beat followed by data beats, all with ``s_pix_tuser[4]`` high, and ends with ``s_pix_tlast``. The header beat has ``s_pix_tuser[2]`` high (start of packet) and every data beat has it low. The camera in ``s_pix_tuser[1:0]`` of the header selects the camera that the packet configures. The camera bits of data beats are ignored. ``s_pix_tuser[3]`` is ignored on every configuration beat. A beat with ``s_pix_tuser[2]`` high always starts a new packet, abandoning any packet in progress. After ``pix_rst_n``, configuration beats are discarded until a header arrives. A header with ``s_pix_tlast`` is a packet without data. Packets of an unknown type are discarded.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -203,7 +203,7 @@ Data beat i writes the 32-bit word to register (first address + i). Addresses wi
      - 0x02D80222
      - search candidate i, steps, format and limit of MESH_SCALE
 
-Candidate registers exist for i from 0 to SEARCH_LANES - 1. CONTROL is taken at the start of frame like every other register, so BYPASS and STATS_OFF apply to whole frames. The pixels of a frame whose start of frame was accepted with BYPASS set in the shadow copy leave uncorrected, and beats of the previous frame keep their own correction. The block records of a frame whose start of frame was accepted with STATS_OFF set in the shadow copy are not sent (section Record order), and rows of the previous frame that stream out after it keep their own setting (added in release 1.4). Note that address 0x04 had no register before release 1.2, so a packet that wrote a whole register image from 0x00 could carry any word there. From release 1.2 such a packet must carry the intended CONTROL word at 0x04, and from release 1.4 bit [1] of that word also counts. When GRID is written, the block width is made even and limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
+Candidate registers exist for i from 0 to SEARCH_LANES - 1. CONTROL is taken at the start of frame like every other register, so BYPASS and STATS_OFF apply to whole frames. The pixels of a frame whose start of frame was accepted with BYPASS set in the shadow copy leave uncorrected, and beats of the previous frame keep their own correction. The block records of a frame whose start of frame was accepted with STATS_OFF set in the shadow copy are not sent (section Record order), and rows of the previous frame that stream out after it keep their own setting (added in release 1.4). Note that address 0x04 had no register before release 1.2, so a packet that wrote a whole register image from 0x00 could carry any word there. From release 1.2 such a packet must carry the intended CONTROL word at 0x04, and from release 1.4 bit [1] of that word also counts. When GRID is written, bit 0 of the block width is cleared (127 becomes 126) and the width is limited to 32 to 128, and the block height is limited to 1 to 128. Registers cannot be read back.
 
 The reset values give a 33 x 25 mesh over a 3840 x 2160 image (a step of 546/65536 per pixel and 728/65536 per line) and a grid of 120 x 90 blocks.
 
@@ -279,7 +279,7 @@ Every record is one packet of four 64-bit beats with ``m_stat_tlast`` on the fou
      - index of the best candidate
    * - [3]
      - mesh_written
-     - the camera's mesh was written after the frame's start of frame was accepted and before its record was formed (a write close to the next start of frame can set it in both frames)
+     - the camera's mesh was written by a configuration beat accepted after the frame's start of frame and before its record was formed (a write close to the next start of frame can set it in both frames)
    * - [4]
      - row_skipped
      - a block row of the frame was not scored
@@ -319,18 +319,18 @@ The frame number of a camera counts its starts of frame from 0 after ``pix_rst_n
 Record order
 ~~~~~~~~~~~~
 
-When the last line of block row j of a camera ends, the 32 block records of that row are sent in column order. A row whose last line does not arrive before the frame ends is discarded. In a frame whose start of frame took STATS_OFF = 1, no block record is sent and none is counted as dropped; the frame's best-candidate record is sent as in any frame (added in release 1.4). A row belongs to the frame of the line that ends it, so a row of the previous frame that streams out after the camera's next start of frame follows the previous frame's setting. After the camera's end of frame, and after the scoring of its last row, one best-candidate record follows. Records of one camera keep this order. The order between records of different cameras follows the order of the events that produce them, and is otherwise free.
+When the last line of block row j of a camera ends, the 32 block records of that row are sent in column order. A row whose last line does not arrive before the frame ends is discarded, and is not a block row of the frame for rows and row_skipped. In a frame whose start of frame took STATS_OFF = 1, no block record is sent and none is counted as dropped; the frame's best-candidate record is sent as in any frame (added in release 1.4). A row belongs to the frame of the line that ends it, so a row of the previous frame that streams out after the camera's next start of frame follows the previous frame's setting. After the camera's end of frame, and after the scoring of its last row, one best-candidate record follows. Records of one camera keep this order: a row whose camera still owes the best-candidate record of an earlier frame waits until that record has left (sent, or dropped and counted) before its first block record is sent. The order between records of different cameras follows the order of the events that produce them, except that best-candidate records that wait together leave in any order and can pass a row that waits for another camera's record, and is otherwise free.
 
-A record is dropped, and counted in the next record that is sent, when the statistics FIFO has no room for it (NoC back-pressure) or while the NoC domain is in reset. A block record of a frame with STATS_OFF set is neither sent nor counted, even when the FIFO is full or the NoC domain is in reset, and it leaves the count unchanged for the next record that is sent (added in release 1.4).
+A record is dropped, and counted in the next record that is sent, when the statistics FIFO has no room for it under NoC back-pressure (eight records, as the pixel domain sees them, up to 4 ``pix_clk`` cycles after the output buffer has taken one) or while the NoC domain is in reset. A block record of a frame with STATS_OFF set is neither sent nor counted, even when the FIFO is full or the NoC domain is in reset, and it leaves the count unchanged for the next record that is sent (added in release 1.4).
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released at any time. Each must be held low for at least 16 cycles of ``pix_clk`` and 16 cycles of ``noc_clk``, with both clocks running.
 
-``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras (both copies of STATS_OFF among them, from release 1.4), puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Pixel beats already in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
+``pix_rst_n`` resets every control register of the pixel domain, including the configuration registers of all cameras (both copies of STATS_OFF among them, from release 1.4), puts every camera out of frame, clears the statistics FIFO and restarts the frame numbers and the dropped count. The mesh memories keep their contents. ``s_pix_tready`` comes from a register. It falls within 4 cycles after the reset is asserted, when the synchronized reset arrives, stays low while the reset is asserted, and rises within 8 cycles after its release. Beats accepted before it falls are lost with the pipeline. Until the synchronized reset arrives (within 4 cycles of the assertion) beats leave as usual. From then on the pixel beats in the pipeline are lost, and ``m_pix_tvalid`` stays low until the first beat accepted after the reset leaves. On the statistics stream a record that is complete in the output buffer is still sent whole, and ``m_stat`` keeps its protocol.
 
-``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count. A block record of a frame with STATS_OFF set is neither sent nor counted (added in release 1.4).
+``noc_rst_n`` clears the NoC side of the statistics FIFO and its output buffer, and ``m_stat_tvalid`` is low while it is asserted and until the next record is ready. Records that stand in the FIFO or the output buffer when the reset is asserted are lost and not counted, and so are records written before the synchronized reset reaches the pixel domain, up to 4 ``pix_clk`` cycles after the assertion. The pixel domain keeps running. While the reset is asserted, and until the FIFO is clear on both sides, every record is dropped and counted, and the next record sent carries the count. A block record of a frame with STATS_OFF set is neither sent nor counted (added in release 1.4).
 
 Order of requests that meet
 ---------------------------
@@ -345,6 +345,8 @@ Order of requests that meet
      - A correction read and a configuration write never share a cycle, because each uses the slot of its own input beat. A search read waits for a cycle with neither, so writes and correction reads take effect in stream order and a search read sees every write ahead of it in time. A best-candidate record whose mesh was written while the frame was scored carries mesh_written (set only by a node that is actually written), and its score is then not specified.
    * - Record read-accumulate-write against stream-out and search
      - The accumulation of a block's line sums takes the statistics macros first. Stream-out reads each record of a finished row once, after the last accumulation of that row. The sums of a row that is not yet streamed out are never overwritten, provided that every in-frame line is at least 32 blocks wide.
+   * - A row's end and its camera's best-candidate record of an earlier frame, not yet written
+     - The row's stream-out waits, with nothing sent, until that record has left (sent, or dropped and counted). The row is not scored and sets row_skipped, and its frame's best-candidate record follows its block records. Best-candidate records of every camera are written while it waits, and a row of any camera that ends meanwhile is dropped (section Operating rules).
    * - A shadow register written in the cycle of its camera's start of frame
      - Cannot happen at the port, since one beat is accepted per cycle. The write applies to the frame if its beat precedes the start of frame in the stream.
    * - A full FIFO under back-pressure
@@ -361,10 +363,11 @@ Operating rules
 
 The statistics and the search are exact when every in-frame line is at least 32 blocks wide (32 times the block width in pixels). With shorter lines the protocol on every port is kept, but results can be lost:
 
-- A row that ends while the previous row is still streaming out is dropped whole. Its 32 records are counted as dropped, unless its frame has STATS_OFF set (added in release 1.4), and the frame's best-candidate record has row_skipped set. A row of a frame with STATS_OFF set still holds stream-out for its usual time.
+- A row that ends while the previous row is still streaming out (stream-out ends 190 cycles after that row's end, later by up to 3 cycles for each accumulation that it waits for, the row's own last one among them, by the rest of a best-candidate record being written, and by any wait for its camera's earlier best-candidate record) is dropped whole. Its 32 records are counted as dropped, unless its frame has STATS_OFF set (added in release 1.4), and the frame's best-candidate record has row_skipped set. A row of a frame with STATS_OFF set still holds stream-out for its usual time.
 - A row whose search pass cannot start because another pass is running, or because its frame's search settings are not loaded yet, is not scored and sets row_skipped.
 - Rows that end one after another faster than the NoC side drains their records fill the FIFO, and a record is then dropped whole and counted although ``m_stat_tready`` is high (from revision C, where stream-out sends a record in 4.8 ns and the NoC side takes 5 ns).
-- A block end that arrives while the previous accumulation is still pending loses that block's line sums (only with lines of fewer than 3 beats).
+- A block end that arrives while two accumulations are still pending loses that block's line sums (only with lines of fewer than 3 beats).
+- A line that reaches a block column of its camera's previous row before stream-out has read that column can overwrite its record, which then holds that line's sums in some or all of its fields and is not counted.
 - A frame whose settings the search cannot load before the configuration unit has taken its camera's next start of frame gets no best-candidate record, and the lost record is counted as dropped in the next record that is sent (revision B, release 1.3). A frame gets its record when the camera's next start of frame is accepted 32 or more cycles after its own and the camera's previous best-candidate record has left the search by then. A frame whose camera's next start of frame is accepted within 16 cycles of its own never gets one. Between these bounds the pipeline depth decides. A record that is sent always carries its own frame's number and settings (section Best-candidate record), also for a frame whose start and end of frame fall on one single-beat line, and a record of a frame that starts after ``pix_rst_n`` never carries a setting or number from before it.
 
-Best-candidate records are written when no row is streaming out. When several wait, the lowest camera goes first.
+Best-candidate records are written when no row is streaming out, and while a row waits for its camera's earlier record. When several wait, their order is free.

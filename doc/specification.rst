@@ -184,7 +184,11 @@ Statistics records
 
 The record of block column k of camera c lives at address 32c + k of the four fakeram7_128x64 macros, and macro m holds record bits [64m+63:64m]. Only bits [196:0] are stored. A record read returns one cycle after it is issued. The stored record (zero for a column's first accumulation in the row), the line sums and the address are then registered beside the macros, and the sum is formed in the next cycle straight into the macros' write data, so the macros' clock to output and the adders fall in different cycles (revision C). From release 2.0.1 the line sums are registered already steered to the fields of their Bayer row (the other row's fields take zero), so the write cycle holds the adders alone and no select of about 170 loads. The write keeps the cycle, address and data that it had in revision B. Each camera keeps a 32-bit mask of the columns written in its current block row. The first accumulation of a column in a row writes the line sums without reading the macro, and stream-out sends zero sums for a column whose mask bit is clear, so the macros need no clearing. The masks are cleared by ``pix_rst_n``, at each row end (after the row's mask is taken by stream-out) and at each start of frame.
 
-Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every block are free for stream-out, since stream-out also waits for an accumulation in flight. Stream-out sends one record every six cycles, four word writes and two idle cycles. At 800 ps that is 4.8 ns a record, a little faster than the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high, so records gather in the FIFO while a row streams out. With in-frame lines of at least 32 blocks no more than three of the FIFO's eight records are in use. Shorter lines can end rows closely enough to fill the FIFO, and a record is then dropped and counted although ``m_stat_tready`` is high (interface, section Operating rules). A row leaves in about 230 cycles (184 ns), and its search pass ends within 320 cycles, before the next line of a full-width frame (at least 512 cycles) reaches the same column.
+Each column is read and written once per line, at the end of its block's beats. With a block width of at least 32 pixels (16 beats) at least 13 cycles of every full block are free for stream-out, since stream-out also waits for an accumulation in flight. Lines of 3 to 5 beats that follow each other keep the macros busy, and hold stream-out off for as long as they continue. Stream-out sends one record every six cycles, four word writes and two idle cycles. At 800 ps that is 4.8 ns a record, a little faster than the NoC side, which takes a record in four ``noc_clk`` cycles (5 ns) while ``m_stat_tready`` is high, so records gather in the FIFO while a row streams out. With in-frame lines of at least 32 blocks no more than three of the FIFO's eight records are in use. Shorter lines can end rows closely enough to fill the FIFO, and a record is then dropped and counted although ``m_stat_tready`` is high (interface, section Operating rules). A row leaves in about 230 cycles (184 ns). Its search pass ends within 320 cycles of the row's end at the statistics unit, before the next line of a full-width frame (at least 512 cycles) reaches the same column, and later only while correction reads and configuration writes leave the search few free mesh cycles.
+
+A block end that comes while an accumulation is pending, as a line's one-beat last block does one cycle after the block before it, waits in a second slot and is read once the pending accumulation is written. A block end sets its column's mask bit, and is tested for a first accumulation, when it enters either slot, and its read follows the write of every accumulation ahead of it. Only lines of fewer than 3 beats can bring a block end while both slots are full, and its line sums are then lost.
+
+Stream-out and best-candidate records share the FIFO port. A row's stream-out starts at its end, or when its wait ends, and a best-candidate record is written while no row streams out. A row whose camera still owes the best-candidate record of an earlier frame waits, with nothing sent, until that record leaves the search (written to the FIFO, or dropped and counted), and best-candidate records of every camera are written while it waits, so the records of one camera leave in frame order. The row takes its mask, frame number and STATS_OFF bit at its end, as any row does. The search reports for each camera the record owed by an ended frame whose settings are loaded, and an open frame whose settings are loaded. An ended frame that is not loaded owes nothing, since the start of frame that follows it keeps it from loading and replaces it. In the row's first cycle the search has taken every beat before the row's last one, so the statistics unit adds that beat's own start of frame, which ends a loaded frame and makes its record owed. A row that waits is never scored, since its frame cannot be loaded before the earlier record has left, so it sets row_skipped, and its frame's record follows its block records.
 
 Pipeline and latency
 --------------------
@@ -248,11 +252,11 @@ The input unit hands each decoded beat down the correction pipeline with a side 
    * - ``stat_frame_end``
      - the frame's own last beat (revision B). A start of frame that ends an open frame does not set it, and the search closes that frame itself
 
-The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size, the candidate registers in the same widths and, from release 1.2, the active BYPASS bit. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
+The configuration unit gives the search, for each camera, the active shifts (21 bits, since a shift beyond the mesh end acts as the end), the steps (14 bits, since each is limited to 0x2000), the block size, the candidate registers, with shifts of 22 bits, which the best-candidate record carries, and steps of 14 bits, and, from release 1.2, the active BYPASS bit. The search keeps its own copy for each camera, loaded when the camera's ``stat_frame_start`` reaches it and no pass or best-candidate record of that camera's previous frame is pending. The pass of a frame's last row therefore uses that frame's settings, even when the next frame has already started.
 
 Every best-candidate record belongs to exactly one frame of its camera (revision B, release 1.3). Its frame number is that frame's, and its lane, candidate fields, BYPASS bit, rows, row_skipped and mesh_written come from the settings that the frame's own start of frame took and from the frame's own rows. This holds for a frame of any length, a frame whose start and end of frame fall on one single-beat line included, and no record of a frame that starts after a ``pix_rst_n`` carries a setting or number from before it. A record that was already complete in the output buffer when the reset came is still sent (interface, section Resets). A frame whose end of frame reaches the search before its settings are loaded keeps its end pending and gets its record after the load.
 
-The configuration unit takes a frame's settings when its start of frame is accepted, while the search loads them about 22 cycles later, when the same beat reaches it. The search therefore counts, for each camera, the starts of frame that the configuration unit has taken and that have not yet reached the search, and loads a frame's settings only while that count is zero. A frame that cannot be loaded so would take its successor's settings, and it is replaced, unscored, when its successor's start of frame reaches the search. Such a frame gets no best-candidate record, and the lost record is counted in the dropped field of the next record that is sent. A frame gets its record when its camera's next start of frame is accepted 21 or more cycles after its own and the camera's previous record has left the search by its load, and never with 20 cycles or fewer. This needs frames of one camera that start less than 21 cycles apart, or a previous best-candidate record of the camera that is still in the search while its next frames pass (behind a block row's stream-out, or behind the records of lower cameras), and neither occurs with the cameras' formats. The record's frame number is taken at the load from the statistics unit's count of the camera's starts of frame, which at that point is the loaded frame's own number.
+The configuration unit takes a frame's settings when its start of frame is accepted, while the search loads them about 22 cycles later, when the same beat reaches it. The search therefore counts, for each camera, the starts of frame that the configuration unit has taken and that have not yet reached the search, and loads a frame's settings only while that count is zero. A frame that cannot be loaded so would take its successor's settings, and it is replaced, unscored, when its successor's start of frame reaches the search. Such a frame gets no best-candidate record, and the lost record is counted in the dropped field of the next record that is sent. A frame gets its record when its camera's next start of frame is accepted 21 or more cycles after its own and the camera's previous record has left the search by its load, and never with 20 cycles or fewer. This needs frames of one camera that start less than 21 cycles apart, or a previous best-candidate record of the camera that is still in the search while its next frames pass (behind a block row's stream-out, or behind the records of other cameras), and neither occurs with the cameras' formats. The record's frame number is taken at the load from the statistics unit's count of the camera's starts of frame, which at that point is the loaded frame's own number.
 
 The search issues mesh reads with the camera, node row r and node column c of the wanted node set. The store grants a read in a cycle with no correction read and no configuration write, and returns the four class words two cycles later in search order.
 
@@ -265,7 +269,7 @@ A root gate is enabled in any cycle in which one of these holds:
 
 - its domain's synchronized reset is asserted (for the statistics gate also the synchronized ``noc_rst_n`` in the pixel domain, so that the FIFO's write side is cleared with the clocks otherwise stopped);
 - the input unit's look-ahead enable is set: it is registered from ``s_pix_tvalid`` and ``s_pix_tready``, so it opens the gates one cycle before an accepted beat reaches stage 2;
-- its region reports work in flight: a valid stage, a pending accumulation, a stream-out or search pass in progress, a best-candidate record waiting, or a record being written to the FIFO.
+- its region reports work in flight: a valid stage, a pending or queued accumulation, a stream-out or search pass in progress, a best-candidate record waiting, or a record being written to the FIFO.
 
 Each of the 20 macros also has its own clock gate inside its wrapper, enabled by the macro's chip enable (``ce_in``) of the same cycle. A fakeram macro draws its clock power on every edge, whether or not it is enabled, and in a normal line only the active camera's four mesh macros are read, and only at node column changes and in the search's free cycles. The gate stands behind the region's root gate, so a macro is clocked only when both are open. It is a leaf of its region's tree: the tree builder balances the macro's clock pin with the registers, and the net into the gate is a leaf net. The chip enable still reaches the macro, so its function is that of the ungated macro.
 
