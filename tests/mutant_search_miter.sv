@@ -68,6 +68,8 @@ module mutant_search_miter
     logic [13:0] best_step_v;
     logic [15:0] best_frame;
     logic        best_lost;
+    logic [3:0]  best_owed;
+    logic [3:0]  frame_loaded;
   } search_outputs_t;
 
   search_outputs_t original;
@@ -131,7 +133,9 @@ module mutant_search_miter
     .best_step_u         (original.best_step_u),
     .best_step_v         (original.best_step_v),
     .best_frame          (original.best_frame),
-    .best_lost           (original.best_lost)
+    .best_lost           (original.best_lost),
+    .best_owed           (original.best_owed),
+    .frame_loaded        (original.frame_loaded)
   );
 
   portia_search_mutant u_mutant (
@@ -155,7 +159,9 @@ module mutant_search_miter
     .best_step_u         (mutant.best_step_u),
     .best_step_v         (mutant.best_step_v),
     .best_frame          (mutant.best_frame),
-    .best_lost           (mutant.best_lost)
+    .best_lost           (mutant.best_lost),
+    .best_owed           (mutant.best_owed),
+    .frame_loaded        (mutant.frame_loaded)
   );
 
   assign mismatch = original != mutant;
