@@ -14,6 +14,9 @@ $(error LEVEL is one of $(LEVELS))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
+# the level's build folder is set ahead of the includes, whose rules name it when they are read
+LEVEL_BUILD = $(if $(filter portia_lsc,$(LEVEL)),$(BUILD),$(BUILD)/$(LEVEL))
+
 include constraints/grade.mk
 include tools/tools.mk
 include flow/flow.mk

@@ -1,5 +1,4 @@
 # release outline: a 3:2 die at 52% utilization of the RTL freeze's netlist
-LEVEL_BUILD = $(BUILD)
 export CORE_UTILIZATION = 52
 
 # the die that the netlist of the RTL freeze gave at 52%, held fixed since then; empty derives it again

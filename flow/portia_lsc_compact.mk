@@ -1,5 +1,4 @@
 # compact derivative: the largest 3:2 die on the row and site grid within the 36,500 um2 of its limits
-LEVEL_BUILD = $(BUILD)/portia_lsc_compact
 export CORE_UTILIZATION = 66
 export DIE_HEIGHT = 155.52
 
