@@ -7,8 +7,13 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-MITER = "mutant_search_miter"
-MITER_FILES = ["tests/models/mesh_ram_free.sv", "tests/mutant_search_miter.sv"]
+
+# miter of a case file that names none
+SEARCH_MITER = {
+    "module": "mutant_search_miter",
+    "unit": "the search unit",
+    "files": ["tests/models/mesh_ram_free.sv", "tests/mutant_search_miter.sv"],
+}
 
 # the free read data of the macro model replaces the macro wrapper
 REPLACED_FILES = {"rtl/portia_mesh_ram.sv"}
@@ -16,8 +21,8 @@ REPLACED_FILES = {"rtl/portia_mesh_ram.sv"}
 # every register starts at zero, and the macros' read data and every undefined value are free in each cycle
 FREE_VALUES = ["setundef -undriven -anyseq", "setundef -anyseq", "setundef -zero -init"]
 
-# gated clock of the miter, and the root gate enable that stands for it
-GATED_CLOCKS = {"\\search_clk": "\\search_enable", "\\mesh_clk": "\\mesh_enable"}
+# ports of the free macro model that decide what the macro does at a clock edge
+MACRO_ACCESS = ["write", "address", "write_data"]
 
 
 def fail(message, status=2):
@@ -52,12 +57,28 @@ def mutate(case, work):
     return files
 
 
+# each gated clock NAME_clk of the miter comes with the enable NAME_enable of its root gate
+def gated_clocks(text):
+    inputs = re.findall(r"^\s*wire (?:width \d+ )?input \d+ (\\\S+)$", text, flags=re.M)
+    outputs = re.findall(r"^\s*wire (?:width \d+ )?output \d+ (\\\S+)$", text, flags=re.M)
+    clocks = {}
+    for port in inputs:
+        if port.endswith("_clk"):
+            enable = port[:-len("_clk")] + "_enable"
+            if enable not in outputs:
+                fail(f"the miter has a clock {port[1:]} but no output {enable[1:]}")
+            clocks[port] = enable
+    if not clocks:
+        fail("the miter has no gated clock")
+    return clocks
+
+
 # registers of a gated clock become registers of clk with the root gate's enable, so each is written exactly
 # in the cycles in which portia_lsc opens its gate
-def gate_to_enable(source, target):
+def gate_to_enable(source, target, clocks):
     lines = source.read_text().splitlines()
     output = []
-    counts = {clock: 0 for clock in GATED_CLOCKS}
+    counts = {clock: 0 for clock in clocks}
     index = 0
     while index < len(lines):
         line = lines[index]
@@ -78,12 +99,12 @@ def gate_to_enable(source, target):
                 clock = port.group(1).strip()
         if clock is not None and kind != "$dff":
             fail(f"cell {match.group(3)} of type {kind} on {clock}: only $dff is expected after dffunmap")
-        if kind == "$dff" and clock in GATED_CLOCKS:
+        if kind == "$dff" and clock in clocks:
             indent = match.group(1)
             body[0] = f"{indent}cell $dffe {match.group(3)}"
             body = [item.replace(f"connect \\CLK {clock}", "connect \\CLK \\clk") for item in body]
             body.insert(1, f"{indent}  parameter \\EN_POLARITY 1'1")
-            body.insert(-1, f"{indent}  connect \\EN {GATED_CLOCKS[clock]}")
+            body.insert(-1, f"{indent}  connect \\EN {clocks[clock]}")
             counts[clock] += 1
         elif kind == "$dff" and clock != "\\clk":
             fail(f"register {match.group(3)} is clocked by {clock}, which the miter does not gate")
@@ -94,6 +115,28 @@ def gate_to_enable(source, target):
             fail(f"no register is clocked by {clock}")
     target.write_text("\n".join(output) + "\n")
     return counts
+
+
+# a macro of the mutant copy returns the free words of its twin in the original copy. That is sound only while both
+# are clocked in the same cycles with the same access, which the outputs step proves, so their ports are kept for it
+def share_macros(source, target):
+    text = source.read_text()
+    macros = re.findall(r"^\s*connect \\A \d+'x+\n\s*connect \\Y \\u_mutant\.(\S+)\.read_data$", text, flags=re.M)
+    commands = []
+    for path in macros:
+        original = f"\\u_original.{path}.read_data"
+        if not re.search(rf"^\s*connect \\A \d+'x+\n\s*connect \\Y {re.escape(original)}$", text, flags=re.M):
+            fail(f"macro {path} of the mutant copy has no free twin in the original copy")
+        commands += [f"connect -unset {original}", f"connect -set \\u_mutant.{path}.read_data {original}"]
+        for copy in ("original", "mutant"):
+            for port in ["enable"] + MACRO_ACCESS:
+                wire = re.escape(f"\\u_{copy}.{path}.{port}")
+                text, count = re.subn(rf"^(\s*)(wire (?:width \d+ )?{wire})$", r"\1attribute \\keep 1\n\1\2", text,
+                                      flags=re.M)
+                if count != 1:
+                    fail(f"macro {path} of the {copy} copy has no port {port}")
+    target.write_text(text)
+    return macros, commands
 
 
 def wire_widths(text):
@@ -130,18 +173,51 @@ def violation(tag, signal, width, condition=None):
     return cells + gate("and", f"{name}.when", [f"{name}.differs", condition], name), name
 
 
+# a list of conditions holds when any of them does
 def entry_violations(entries, widths, tag):
     cells = []
     violations = []
-    for entry in entries:
-        condition = f"\\u_original.{entry['when']}" if entry.get("when") else None
-        if condition and condition.split(" ")[0] not in widths:
-            fail(f"no signal {condition} in the miter")
+    for index, entry in enumerate(entries):
+        when = entry.get("when") or []
+        conditions = [f"\\u_original.{name}" for name in ([when] if isinstance(when, str) else when)]
+        for condition in conditions:
+            if condition.split(" ")[0] not in widths:
+                fail(f"no signal {condition} in the miter")
+        condition = conditions[0] if len(conditions) == 1 else None
+        if len(conditions) > 1:
+            condition = f"\\{tag}.{index}.when"
+            cells += gate("reduce_or", f"{condition}.any", conditions, condition)
         for name in entry["equal"]:
             for signal in (f"\\u_original.{name}", f"\\u_mutant.{name}"):
                 if signal not in widths:
                     fail(f"no register {signal} in the miter")
             more, wire = violation(tag, f"\\u_original.{name}", widths[f"\\u_original.{name}"], condition)
+            cells += more
+            violations.append(wire)
+    return cells, violations
+
+
+# both copies of a shared macro must be clocked in the same cycles, and then with the same access
+def macro_violations(text, widths, macros, clocks):
+    cells = []
+    violations = []
+    for path in macros:
+        clocked = []
+        for copy in ("original", "mutant"):
+            macro = f"\\u_{copy}.{path}"
+            clock = re.search(rf"^\s*connect {re.escape(macro)}\.clk (\S+)$", text, flags=re.M)
+            if not clock or clock.group(1) not in clocks:
+                fail(f"macro {macro[1:]} is not on a gated clock of the miter")
+            wire = f"\\macro.{copy}.{path}.clocked"
+            cells += gate("and", f"{wire}.and", [clocks[clock.group(1)], f"{macro}.enable"], wire)
+            clocked.append(wire)
+        cells += gate("ne", f"\\macro.{path}.compare", clocked, f"\\macro.{path}.clocked")
+        violations.append(f"\\macro.{path}.clocked")
+        for port in MACRO_ACCESS:
+            signal = f"\\u_original.{path}.{port}"
+            if signal not in widths or signal.replace("\\u_original.", "\\u_mutant.", 1) not in widths:
+                fail(f"no wire {signal} or its twin in the miter")
+            more, wire = violation("macro", signal, widths[signal], clocked[0])
             cells += more
             violations.append(wire)
     return cells, violations
@@ -182,7 +258,7 @@ def register_pairs(text, widths, excluded):
 
 # the invariants are proved alone, by property-directed reachability; the outputs are then proved by induction
 # together with the lemmas and the equality of every other register pair, assuming the proved invariants
-def add_properties(source, target, case, step):
+def add_properties(source, target, case, step, clocks, macros):
     text = source.read_text()
     widths = wire_widths(text)
     if step == "invariants":
@@ -193,6 +269,9 @@ def add_properties(source, target, case, step):
     else:
         excluded = {name for entry in case.get("invariants", []) + case.get("lemmas", []) for name in entry["equal"]}
         cells, violations = entry_violations(case.get("lemmas", []), widths, "lemma")
+        more, checks = macro_violations(text, widths, macros, clocks)
+        cells += more
+        violations += checks
         for signal, width in register_pairs(text, widths, excluded):
             more, wire = violation("same", signal, width)
             cells += more
@@ -207,16 +286,17 @@ def add_properties(source, target, case, step):
     return len(violations)
 
 
-def prove_invariants(case, work, seconds):
+def prove_invariants(case, miter, clocks, work, seconds):
     model = work / "invariants"
     model.mkdir(exist_ok=True)
-    add_properties(work / "gated.il", model / "model.il", case, "invariants")
+    add_properties(work / "gated.il", model / "model.il", case, "invariants", clocks, [])
+    ports = [f"{miter}/{name[1:]}" for name in list(clocks.values()) + ["\\mismatch"]]
 
     aiger_script = model / "aiger.ys"
     aiger_script.write_text("\n".join([
         f"read_rtlil {model / 'model.il'}",
-        f"hierarchy -top {MITER}",
-        f"delete -port {MITER}/search_enable {MITER}/mesh_enable {MITER}/mismatch",
+        f"hierarchy -top {miter}",
+        "delete -port " + " ".join(ports),
     ] + FREE_VALUES + [
         "opt -nodffe -nosdff",
         "techmap",
@@ -251,11 +331,11 @@ def prove_invariants(case, work, seconds):
     fail(f"invariants: the proof gave no verdict, see {model / 'abc.log'}")
 
 
-def run_sby(model, name, mode, depth, seconds):
+def run_sby(model, miter, name, mode, depth, seconds):
     (model / f"{name}.sby").write_text("\n".join([
         "[options]", f"mode {mode}", f"depth {depth}", "",
         "[engines]", "smtbmc z3", "",
-        "[script]", "read_rtlil model.il", f"hierarchy -top {MITER}"] + FREE_VALUES + ["",
+        "[script]", "read_rtlil model.il", f"hierarchy -top {miter}"] + FREE_VALUES + ["",
         "[files]", str(model / "model.il"), ""]))
     status = run(["sby", "-f", "-d", str(model / name), str(model / f"{name}.sby")], model / f"{name}.log", seconds)
     log = (model / f"{name}.log").read_text()
@@ -271,23 +351,23 @@ def run_sby(model, name, mode, depth, seconds):
 
 # word-level induction, whose solver takes an equality of two registers through the arithmetic behind them; where
 # induction fails, a deeper bounded check from the start looks for a real difference
-def prove_outputs(case, work, seconds):
+def prove_outputs(case, miter, clocks, macros, work, seconds):
     model = work / "outputs"
     model.mkdir(exist_ok=True)
-    count = add_properties(work / "gated.il", model / "model.il", case, "outputs")
-    print(f"outputs: {count} lemmas and register pairs besides the outputs")
-    verdict = run_sby(model, "induction", "prove", case.get("depth", 2), seconds)
+    count = add_properties(work / "gated.il", model / "model.il", case, "outputs", clocks, macros)
+    print(f"outputs: {count} lemmas, macro accesses and register pairs besides the outputs")
+    verdict = run_sby(model, miter, "induction", "prove", case.get("depth", 2), seconds)
     if verdict == "PASS":
         return
     if verdict != "FAIL":
-        verdict = run_sby(model, "bounded", "bmc", case.get("bounded_depth", 12), seconds)
+        verdict = run_sby(model, miter, "bounded", "bmc", case.get("bounded_depth", 12), seconds)
     if verdict == "FAIL":
-        fail(f"FAIL mutant {case['mutant']}: an output or a lemma differs, see {model}", 1)
+        fail(f"FAIL mutant {case['mutant']}: an output, a lemma or a macro access differs, see {model}", 1)
     fail(f"outputs: the induction failed and no difference was found, see {model}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="prove that a mutant of the search unit changes none of its outputs")
+    parser = argparse.ArgumentParser(description="prove that a mutant of a unit changes none of its outputs")
     parser.add_argument("case", help="JSON file with the mutant's edits")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--seconds", type=int, default=1800, help="limit of the proof")
@@ -297,18 +377,31 @@ def main():
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     print(f"mutant {case['mutant']}: {case['change']}")
+    miter = case.get("miter", SEARCH_MITER)
 
     design = json.loads((ROOT / "design.json").read_text())
     sources = [name for name in design["files"] if name not in REPLACED_FILES and name != f"rtl/{design['top']}.sv"]
-    sources += mutate(case, work) + MITER_FILES
+    sources += mutate(case, work) + miter["files"]
 
     # elaboration without the RTL's assertions, which the free inputs would break
     read_script = work / "read.ys"
     read_script.write_text("\n".join([
-        f"read_slang --top {MITER} --single-unit --ignore-assertions --ignore-timing -Irtl " + " ".join(sources),
-        f"hierarchy -top {MITER}",
+        f"read_slang --top {miter['module']} --single-unit --ignore-assertions --ignore-timing -Irtl " + " ".join(sources),
+        f"hierarchy -top {miter['module']}",
         "proc",
         "flatten",
+        f"write_rtlil {work / 'flat.il'}",
+    ]) + "\n")
+    if run(["yosys", "-q", "-l", str(work / "read.log"), "-s", str(read_script)], work / "read.out", 600) != 0:
+        fail(f"elaboration failed, see {work / 'read.log'}")
+    macros, commands = share_macros(work / "flat.il", work / "shared.il")
+    if macros:
+        print(f"macros read alike by both copies: {len(macros)}")
+
+    map_script = work / "map.ys"
+    map_script.write_text("\n".join([
+        f"read_rtlil {work / 'shared.il'}",
+    ] + commands + [
         "memory -nomap -nordff",
         "memory_map",
         "opt_clean",
@@ -316,16 +409,17 @@ def main():
         "opt_clean",
         f"write_rtlil {work / 'elaborated.il'}",
     ]) + "\n")
-    if run(["yosys", "-q", "-l", str(work / "read.log"), "-s", str(read_script)], work / "read.out", 600) != 0:
-        fail(f"elaboration failed, see {work / 'read.log'}")
+    if run(["yosys", "-q", "-l", str(work / "map.log"), "-s", str(map_script)], work / "map.out", 600) != 0:
+        fail(f"the memories and registers were not mapped, see {work / 'map.log'}")
 
-    counts = gate_to_enable(work / "elaborated.il", work / "gated.il")
+    clocks = gated_clocks((work / "elaborated.il").read_text())
+    counts = gate_to_enable(work / "elaborated.il", work / "gated.il", clocks)
     print("register cells on gated clocks: " + ", ".join(f"{clock[1:]} {count}" for clock, count in counts.items()))
 
     if case.get("invariants"):
-        prove_invariants(case, work, args.seconds)
-    prove_outputs(case, work, args.seconds)
-    print(f"PROVED mutant {case['mutant']} changes no output of the search unit")
+        prove_invariants(case, miter["module"], clocks, work, args.seconds)
+    prove_outputs(case, miter["module"], clocks, macros, work, args.seconds)
+    print(f"PROVED mutant {case['mutant']} changes no output of {miter['unit']}")
 
 
 if __name__ == "__main__":
