@@ -65,3 +65,18 @@ On the RTL of revision B (release 1.3), at commit ab44884, the draw with ``--see
     mutant-proofs-column-selftest: the bad input was refused: FAIL mutant 97 with the node column inverted instead: the invariants do not hold, first in cycle 18
 
 The proof's case file keeps the mutant's number in release 1.1's draw (97); its replace text is the same line.
+
+Release 3.1 (the statistics unit's repair, commit e493ada) changed both draws. A run of the default draw on the repaired RTL, started before the runs ``short_last_block`` and ``best_order`` joined the run list, left one control mutant alive::
+
+    note: survivor 29 (all): rtl/portia_stats.sv:372: the value after 'if (accumulate && (queue_valid || !head_free)) begin' stuck at 0, in the logic of u_stats.queue_first
+
+It keeps the second slot's first-accumulation flag from loading, and no run of the old list brought two block ends one cycle apart. With the two runs in the list (commit 927f416) the default draw is caught whole, 30 of 30 and 20 of 20 with one proved equivalent by the sign-off and one set aside by rule. The draw with ``--seed 2`` caught 30 of 30 and 18 of 20 control mutants, with two others proved equivalent, and two survive::
+
+    note: survivor 97 (control): rtl/portia_search_gain.sv:96: u_search.g_lane[1].u_lane.u_gain.granted inverted as the condition of 'if (granted) begin', in the logic of u_search.g_lane[1].u_lane.u_gain.flight_column_odd
+    note: survivor 100 (control): rtl/portia_mesh_store.sv:102: 'read_request | write_request | search_read_request | read_done' stuck at 1 in 'read_request | write_request | search_read_request | read_done | search_done', in the logic of u_mesh_store.busy
+
+Survivor 97 is the inverted ``granted`` of before, and ``make mutant-proofs`` still proves it, with the miter now comparing the search unit's two new outputs. Survivor 100 holds the mesh store's busy high, so the mesh region's root gate never closes. That costs power in blanking and changes no port, so no run can catch it. ``make mutant-proofs`` now also proves that it changes no output of the mesh store but busy (``tests/mutant_mesh_miter.sv``): two stores, each on its own gated clock with the enable of ``portia_lsc``, whose memories return the same words and are checked to see the same accesses in the same cycles, compared in every cycle from all registers at zero with free inputs. ``make mutant-proofs-selftest`` adds the same term stuck low, which closes the gate on a pending read and must be refused. The proofs' closing lines, in the run of commit e8eda22::
+
+    PROVED mutant 97 of the draw with seed 2 changes no output of the search unit
+    PROVED mutant 100 of the draw with seed 2 changes no output of the mesh store except busy
+    mutant-proofs-busy-low-selftest: the bad input was refused: FAIL mutant 100 with the term stuck at 0 instead: an output, a lemma or a macro access differs, see /var/cache/portia/build/mutant_proofs/mutant_100_stuck_low/outputs
