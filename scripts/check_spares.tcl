@@ -109,21 +109,25 @@ for {set index 0} {$index <= $last} {incr index} {
   if {[llength $extra]} { miss spare_group "spare_$number holds cells of no spare kind: $extra" }
 }
 
-# back through buffers to the port or output pin that drives a net, as a name and the driving instance
+# back through buffers and inverters to the port or output pin that drives a net, as a name, the driving instance
+# and the number of inverters passed; repair can put inverter pairs on a scan link or on scan_en
 proc source_of {net} {
+  set inversions 0
   for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] NULL] }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] NULL $inversions] }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return {undriven NULL} }
+    if {$driver eq "NULL"} { return [list undriven NULL $inversions] }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [list "[plain [$inst getName]]/[[$driver getMTerm] getName]" $inst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return [list "[plain [$inst getName]]/[[$driver getMTerm] getName]" $inst $inversions]
     }
+    if {[string match INV* $master]} { incr inversions }
     set net [[$inst findITerm A] getNet]
   }
-  return {open NULL}
+  return [list open NULL $inversions]
 }
 
 # inputs: every pin on the group's own tie net, but for the scan flop's clock, scan enable and scan input, and
@@ -154,8 +158,10 @@ foreach number [lsort [dict keys $groups]] {
           miss spare_input "$where, which no clock buffer drives"
         }
       } elseif {$scan && $pin eq "SE"} {
-        set source [lindex [source_of $net] 0]
-        if {$source ne "scan_en"} { miss spare_input "$where, from $source, not scan_en" }
+        lassign [source_of $net] source driver inversions
+        if {$source ne "scan_en" || $inversions % 2} {
+          miss spare_input "$where, from $source through $inversions inverters, not scan_en"
+        }
       } elseif {$scan && $pin eq "SI"} {
         lassign [source_of $net] source driver
 

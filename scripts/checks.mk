@@ -169,7 +169,8 @@ check-spares: $(FINAL_DEF) $(SPARE_USED)
 	  $(call spare_check,$(SPARE_CELLS)),$(CHECK_DIR)/spares.log)
 
 # groups of a scan flop, a NAND2 and two inverters: spare_001 lacks an inverter, spare_000 has an unlocked inverter
-# and a NAND2 input on spare_001's tie, u_far is 97 um from spare_000, and the spares are half of the cell area
+# and a NAND2 input on spare_001's tie, u_far is 97 um from spare_000, and the spares are half of the cell area.
+# spare_001's scan enable comes through one inverter, and its scan input through a pair, which must pass
 SPARE_CASE = tests/cases/spares_bad
 SPARE_CASE_CELLS = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
 
