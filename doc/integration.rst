@@ -66,7 +66,7 @@ From release 2.0.1 ``m_stat_tready`` drives one register inside the block, throu
 Scan
 ----
 
-Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. The ``pix_clk`` chains also hold the spare flops (71 in release 2.0.1, section Spare cells), whose D is tied low, so in shift mode they pass their chain's data like any other flop. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
+Eight chains are stitched by location: chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops. The ``pix_clk`` chains also hold the spare flops (66 in release 3.1, section Spare cells), whose D is tied low, so in shift mode they pass their chain's data like any other flop. ``scan_en`` high shifts every chain and opens every clock gate. The scan flops (SDFH) have an inverting output, so each chain inverts its data once for every flop that it holds. The chain order is written by the flow with the layout.
 
 Hand-off views
 --------------
@@ -114,7 +114,7 @@ Hand-off views
      - ``portia_lsc.spares.csv``
      - every spare cell for metal-only ECOs, one a line, with its cell, the lower-left corner of its placement in um and its group (columns ``instance``, ``cell``, ``x_um``, ``y_um``, ``group``)
 
-In release 2.0.1 every arc of the models of both modes agrees with flat timing of the block within 2.3 ps at every corner, where the project's check allows 5 ps. In release 2.0 the SS models gave ``m_stat_tready`` 6.40 ps less setup slack than flat timing, because its 467 ps path through the output buffer's load enables was timed by two delay calculators, and release 2.0.1 removed that path (``runs/release_2_0_1.rst``). The models carry the grade's derates (5% OCV, 4% aging on cells, the macros' 10% and 4%) in every arc. They leave out the clock uncertainty (27 ps setup, 8 ps hold), the drivers of the inputs and the loads of the outputs, which the top adds with its own constraints as the block's SDC does. Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
+In release 3.1 every arc of the models of both modes agrees with flat timing of the block within 2.14 ps at every corner (1.90 ps in the derivative), where the project's check allows 5 ps. In release 2.0 the SS models gave ``m_stat_tready`` 6.40 ps less setup slack than flat timing, because its 467 ps path through the output buffer's load enables was timed by two delay calculators, and release 2.0.1 removed that path (``runs/release_2_0_1.rst``). The models carry the grade's derates (5% OCV, 4% aging on cells, the macros' 10% and 4%) in every arc. They leave out the clock uncertainty (27 ps setup, 8 ps hold), the drivers of the inputs and the loads of the outputs, which the top adds with its own constraints as the block's SDC does. Each timing model is written in a session that loads only its corner, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models of each mode are written from that mode's constraints without their ``set_driving_cell`` lines, since the model would otherwise count the clock port's driver into every arc. The case analysis on ``scan_en`` is left out as well, because the model writer takes it into the delays of the paths that it models where the timer does not. With ``scan_en`` at 0 the hold arc of ``m_stat_tready`` stood 5.7 ps above its path (``tools/README.rst``). Each model therefore has setup and hold arcs on ``scan_en``, which the top turns off by its own case analysis. A shift model reads the SPEF that its corner's functional session extracted. Its library is named ``portia_lsc_shift_ss`` (and so on), while the cell inside keeps the name ``portia_lsc``, so the top reads one library of each mode. The router's model writer puts the derates into the setup and hold arcs but leaves them off the delay arcs (clock to output, the path from ``noc_rst_n`` to ``m_stat_tvalid`` and the clock insertion), so ``make views`` scales those arcs by the grade's cell derates, 0.95 early and 1.09 late, in the models of both modes. The wire share of a late delay arc is therefore derated by 1.09 where flat timing uses 1.05, which makes those arcs slightly pessimistic.
 
 Checks
 ~~~~~~
@@ -139,7 +139,7 @@ Using the views
 
 The Liberty views already carry the block's OCV and aging derates, which are 5% early and late with 4% more late on cells for aging, and 10% with the same aging on the typical-only macros. A top that applies its own derates must exempt the block's cell, for example by a cell derate of 1.0 on its library cell, or the derates count twice. The macros' timing rests on their typical-only views, used at every corner, so every figure through a macro is an estimate. The kit's extraction rules hold one RC set, so the three SPEF files carry the same parasitics, and wire variation across corners is covered only by the net derates.
 
-The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by an 800 ps maximum delay (900 ps before revision C) and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +4.3 ps (release 2.0.1), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
+The models hold setup and hold arcs from ``pix_rst_n`` to ``noc_clk`` and from ``noc_rst_n`` to ``pix_clk``. Inside the block these paths end at the other domain's reset synchronizer, which is bounded by an 800 ps maximum delay (900 ps before revision C) and has no hold check, so the top must treat them as asynchronous. The SDC views name pins inside the block (the register that each clock's port delays count from, and the synchronizers of the crossings), so they serve timing of the block or flat timing of the top, not timing against the Liberty views. Inside the block the worst hold slack at FF is +4.6 ps (release 3.1, +4.3 ps in the derivative), so a top that times the block flat, where internal hold can read a few picoseconds worse than for the block alone, must time the block's own hold ends too. Shift mode is given by ``portia_lsc.shift.sdc`` and its 3.0 ns port budgets, with ``pix_rst_n`` and ``noc_rst_n`` held inactive, and by the shift models, which time both clocks at 10 ns and have no arcs on the two resets.
 
 Spare cells
 ~~~~~~~~~~~
@@ -148,7 +148,7 @@ The block carries groups of spare cells for fixes in metal alone (Portia-LSC spe
 
 A metal-only ECO picks the groups nearest to the logic that it changes, lifts each used input off its group's tie net and connects it to the function's nets, and connects the used outputs, all by wiring alone. A spare flop is already clocked from a leaf net of the ``pix_clk`` tree and sits in a scan chain with ``scan_en`` on SE, so a fix that uses it keeps the clock and the chain as they are and takes only its D and QN. QN keeps driving the next flop's SI as well, so the chain stays whole. The changed nets are then routed again, the GDS is merged anew, and the ECO is signed off under the block's own constraints. Unused spares keep their tie. No base layer changes, since every spare is placed, locked and powered with the layout.
 
-Release 1.4 was such an ECO on revision B (``runs/eco2.rst``, rebuilt from commit 8628c70). It used 114 spare cells of 32 groups, and the spare list of its views marked each used cell (column ``used``). In revision C the statistics switch is in the RTL and every spare is unused again. What release 1.4 found applies to any later ECO. The groups stand 28 um apart, and an x1 spare output or a spare flop's QN reaches the 80 ps slew limit at about 25 um of wire, so a signal crosses to the next group through that group's BUFx2, and a weak net of the block is tapped through a spare buffer beside its driver. A spare flop that implements a register of another root gate's region takes that region's leaf net, since the equivalence proof pairs next-state functions under each gate's enable; release 1.4 moved five clock pins for that, and kept the scan links into and out of the moved flops in hold with spare gates. The direct proof of a netlist with used spare flops runs on a copy in which those flops carry the names of the registers that they implement. That ECO changed the masks of V1 and M2 to V6 and M7, since the router routes the touched nets on every signal layer. Release 2.0.1 has 71 complete groups, with every register within 16.34 um of one.
+Release 1.4 was such an ECO on revision B (``runs/eco2.rst``, rebuilt from commit 8628c70). It used 114 spare cells of 32 groups, and the spare list of its views marked each used cell (column ``used``). In revision C the statistics switch is in the RTL and every spare is unused again. What release 1.4 found applies to any later ECO. The groups stand 28 um apart, and an x1 spare output or a spare flop's QN reaches the 80 ps slew limit at about 25 um of wire, so a signal crosses to the next group through that group's BUFx2, and a weak net of the block is tapped through a spare buffer beside its driver. A spare flop that implements a register of another root gate's region takes that region's leaf net, since the equivalence proof pairs next-state functions under each gate's enable; release 1.4 moved five clock pins for that, and kept the scan links into and out of the moved flops in hold with spare gates. The direct proof of a netlist with used spare flops runs on a copy in which those flops carry the names of the registers that they implement. That ECO changed the masks of V1 and M2 to V6 and M7, since the router routes the touched nets on every signal layer. Release 3.1 has 66 complete groups, with every register within 16.25 um of one.
 
 Each reset must be held for at least 16 cycles of both clocks while both run. Scan has eight chains. Chains 0 to 6 hold the ``pix_clk`` flops and chain 7 the ``noc_clk`` flops, so ``scan_in[7]`` and ``scan_out[7]`` are timed on ``noc_clk`` and the other scan ports on ``pix_clk``. The supply reaches the block only through the bumps on its M9 straps, placed as the bump paragraph of the section Supply gives, and the abstract's VDD and VSS pins are those straps.
 
@@ -161,4 +161,4 @@ The die is 233.28 x 155.52 um (36,279.7 um2), 3:2, and its core stands 5.4 um in
 
 The supply mesh is that of the released block (M9 VDD straps at x = 12.6 + 5.4 k um). The SoC's bumps over the derivative are 16 um pads on the 43.2 um grid at x = 34.2 + 43.2 i um (i = 0 to 4) and y = 16.2 + 43.2 j um (j = 0 to 3), with VDD where i + j is odd: 10 VDD and 10 VSS bumps, and a VDD bump over the statistics macros in the north-east corner. The top row of pads reaches past the core, where the straps end, and feeds them up to there. At the workload's power the static drop inside the derivative is 0.99% on VDD and 0.94% on VSS (sign-off run signoff-21).
 
-``make views LEVEL=portia_lsc_compact`` builds the derivative's hand-off in ``build/portia_lsc_compact/views``, with the same file names as the released views (``portia_lsc.gds``, ``portia_lsc.lef``, ``portia_lsc_ss.lib`` and so on), and ``make check-views LEVEL=portia_lsc_compact`` checks them as above. The derivative carries 66 complete spare groups (792 cells), with every register within 15.55 um of one, listed in its ``portia_lsc.spares.csv``.
+``make views LEVEL=portia_lsc_compact`` builds the derivative's hand-off in ``build/portia_lsc_compact/views``, with the same file names as the released views (``portia_lsc.gds``, ``portia_lsc.lef``, ``portia_lsc_ss.lib`` and so on), and ``make check-views LEVEL=portia_lsc_compact`` checks them as above. The derivative carries 65 complete spare groups (780 cells) in release 3.1, with every register within 16.50 um of one, listed in its ``portia_lsc.spares.csv``.

@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 3.1 (statistics unit repair)
+------------------------------------
+
+Release 3.1 is release 3.0 with two faults of the statistics unit mended in the RTL, and both levels laid out again from synthesis with release 3.0's scripts, settings, outlines, pins and bumps. Function, ports, registers, record formats, the correction latency of 12 cycles, the throughput and every target and goal stand. Both levels are rebuilt by ``make signoff`` from a clean checkout of commit 27a2fcf.
+
+Changes from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A block end that comes while an accumulation is pending, as a line's one-beat last block does, waits in a second slot, where it was lost before. Only lines of fewer than 3 beats can still lose a block's line sums (specification, section Statistics records; DR-S1, DR-S2).
+- A row whose camera still owes the best-candidate record of an earlier frame waits for that record before its block records are sent, and best-candidate records are written while it waits, so the records of one camera leave in frame order. Before, a frame ended by its camera's next start of frame could have its record sent after the next frame's block records (interface, sections Record order and Operating rules; DR-S3 to DR-S7).
+- The interface and the specification state rules that were missing or wrong: the order of best-candidate records that wait together is free, how GRID's block width is made even, when stream-out ends, when a line can overwrite a finished row's record, when the FIFO counts as full, the timing of both resets' effects, and the search's candidate widths and pass time.
+- The testbench adds the runs ``short_last_block`` and ``best_order``, and checks the order of each camera's best-candidate and block records in every run.
+- CI proves the placed netlist of ``portia_lsc_compact`` as well, and each level's equivalence proof keeps its stamp in the level's build folder.
+- check-spares follows a spare's scan input and scan enable back through inverters as well as buffers, and refuses a scan enable behind an odd number of them.
+- ``make mutant-proofs`` also proves mutant 100 of the seed-2 draw, the mesh store's busy held high, to change no output.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - whole sign-off of r31-1 with ``--record`` (signoff-22)
+     - SIGNOFF PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable
+   * - whole sign-off of r31-2 with ``--record`` (signoff-23)
+     - SIGNOFF PASS, 28 checks passed, the same six not applicable
+   * - ``make checks`` on r31-1 and r31-2
+     - every check passed on r31-1, timing models within 2.14 ps; on r31-2 every check but check-spares passed, timing models within 1.90 ps, and check-spares passed once it followed spare scan links through the inverter pairs of the placement repair (commit 27a2fcf)
+   * - ``make signoff`` at 27a2fcf (run release-13)
+     - running when this was written
+
+Figures
+~~~~~~~
+
+The figures are those of the README's two columns, and ``runs/release_3_1.rst`` sets them against release 3.0's.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` stays removed, since no item is open under it. The open items are those of the README.
+
 Release 3.0 (compact derivative)
 --------------------------------
 

@@ -745,3 +745,66 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      - 0
      - 10,267 and 10,300
      - release.rst (SIGNOFF PASS, 29 passed at each level; bars passed)
+   * - r31-1
+     - ECO stage, ``portia_lsc``, the statistics unit's repair (e493ada)
+     - +6.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,282
+     - release_3_1.rst
+   * - r31-2
+     - ECO stage, ``portia_lsc_compact``, the same RTL
+     - +10.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 10,687
+     - release_3_1.rst
+   * - signoff-22
+     - whole sign-off of r31-1 with ``--record``
+     - +13.0 (func SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 10,282
+     - release_3_1.rst (SIGNOFF PASS, 28 passed)
+   * - signoff-23
+     - whole sign-off of r31-2 with ``--record``
+     - +17.2 (func SS)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 10,687
+     - release_3_1.rst (SIGNOFF PASS, 28 passed)
+   * - release-10
+     - ``make signoff`` from a clean clone of 2f05edd, stopped
+     - +13.0 (func SS, ``portia_lsc``, sign-off not finished)
+     -
+     -
+     - 0
+     - 0
+     - 10,282
+     - release_3_1.rst (the equivalence stamp outside the checkout)
+   * - release-11
+     - ``make signoff`` from a clean clone of 255a69f, stopped in synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_1.rst (no record of the new figures yet)
+   * - release-12
+     - ``make signoff`` from a clean clone of 141460c, stopped in ``portia_lsc``'s sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_1.rst (check-spares refused the compact level's buffered spare links)

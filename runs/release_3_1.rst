@@ -1,0 +1,175 @@
+Release 3.1: the statistics unit's repair
+=========================================
+
+Release 3.1 mends two faults of the statistics unit (commit e493ada) and lays out both levels again from synthesis with the scripts of release 3.0. Function, ports, registers, record formats, the correction latency, the throughput, the stream-out and search pass times, the outlines, pins and bumps and every target are those of release 3.0. The rules that changed are in the interface (sections Record order, Order of requests that meet and Operating rules) and the specification (section Statistics records).
+
+Faults
+------
+
+**A one-beat last block lost its sums.** In ``portia_stats`` a block end is taken only while no accumulation is pending or the pending one is read in the same cycle. A block end at cycle t leaves the accumulation pending and unread at t + 1, so a block end at t + 1 was discarded with its line sums and its mask bit. Within a line block ends come at least 16 cycles apart, except that the last block of a line whose length is one beat over a multiple of the block width comes one cycle after the block before it. The run ``short_last_block`` sends such lines (block widths of 42, 32 and 120 pixels, lines of 64, 17 and 961 beats) and compares every record whole with the model. On the RTL before the repair (commit 671bd4f) it failed in every case, first with::
+
+    42-pixel blocks, 1 line(s) of 64 beats: record differs
+      got      camera 0 block frame 0 row 0 column 3 dropped 0 sums r 0 g 0 b 0 rg 0 bg 0 rg2 0 bg2 0
+      expected camera 0 block frame 0 row 0 column 3 dropped 0 sums r 8519 g 8970 b 0 rg 7788 bg 0 rg2 7403 bg2 0
+
+A second slot now takes the block end that comes while an accumulation is pending, and it moves up when the pending one is read. Its mask bit and first-accumulation test are taken as it enters the slot, and its read follows the write ahead of it, so the read-accumulate-write keeps its cycles. Only lines of fewer than 3 beats can fill both slots.
+
+**A best-candidate record followed its camera's next frame.** A row's stream-out started at the row's end, and best-candidate records were written only while no row streamed out. A frame that ends with the next frame's start of frame gets its record formed only once that start of frame has reached the search, a few cycles after the statistics unit took it. When the new frame's first row ended on the same beat, its 32 block records left first. The run ``best_order`` sends that case (a 40-beat line with no end of frame, then 1000 cycles later a single beat with start and end of frame), and before the repair it failed with::
+
+    best-candidate record arrived after block records of camera 0 frame 1: camera 0 best frame 0 lane 0 score 4229445 rows 1 ...
+    frame of camera 0 ended by the next start of frame: records arrived as 32 blocks of frame 0, 32 blocks of frame 1, best of frame 0, best of frame 1, not 32 blocks of frame 0, best of frame 0, 32 blocks of frame 1, best of frame 1
+
+The search now reports for each camera the record owed by an ended frame whose settings are loaded, and an open frame whose settings are loaded. In a row's first cycle the search has taken every beat before the row's last one, so the statistics unit adds that beat's own start of frame. A row whose camera owes an earlier record waits, sending nothing, until the search's next record of that camera is taken, and best-candidate records of every camera are written while it waits. A row that waits is never scored, since its frame's settings cannot load before the earlier record has left. The testbench now also checks in every run that no block record of a camera's next frame arrives ahead of a frame's best-candidate record.
+
+With the repair both runs pass, and every other run passes unchanged in both simulators. The change was reviewed from the documents by a reviewer with no part in it (design review, DR-S1 to DR-S8), which put rules into the documents for the mask at slot entry, what owes a record, a dropped record that ends a wait, and the scoring of a row that waits.
+
+Layouts
+-------
+
+Synthesis gave 47,582 cells (release 3.0: 47,348) and kept its high-effort build. Both levels were laid out with the scripts of release 3.0 at eight threads, ``portia_lsc`` as run r31-1 and ``portia_lsc_compact`` as run r31-2. Setup and hold are the layout stages' own estimates at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Run
+     - Placed instances
+     - Setup placed (ps)
+     - Setup global route (ps)
+     - ECO stage setup, hold (ps)
+     - Overflow, DRC
+     - Instances without fill
+   * - r31-1 (``portia_lsc``)
+     - 60,211
+     - +2.7
+     - +10.3
+     - +6.1, +5.2
+     - 0, 0
+     - 64,371
+   * - r31-2 (``portia_lsc_compact``)
+     - 69,993
+     - -2.0
+     - +8.5
+     - +10.0, +5.3
+     - 0, 0
+     - 73,449
+
+The compact level's placement stage added 19,971 instances in repair where ``portia_lsc``'s added 9,065, and its standard-cell area grew from 10,300 um2 in release 3.0 to 10,680 um2, inside the goal of 11,016 um2. Its global placement closed at -728.8 ps against -787.1 ps for ``portia_lsc``, so the difference lies in the repair of the placed netlist, whose cause was not analysed.
+
+signoff-22 read r31-1 and signoff-23 read r31-2, each with ``--record``, since the repair changes the figures that the record check compares (``runs/signoff.csv``)::
+
+    SIGNOFF PASS portia_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS portia_lsc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release runs
+------------
+
+release-10 started ``make signoff`` from a clean clone of commit 2f05edd and was stopped in ``portia_lsc``'s sign-off: CI's run of the same commit showed that ``make equivalence`` kept its stamp and pass marker in ``/eqcheck``, outside the checkout, because the proof's rules were read before the level's settings named the build folder (fixed in commit 255a69f, which changes no layout). release-11 started from 255a69f and was stopped during synthesis, since the record check would compare the new layouts with release 3.0's figures. signoff-22 and signoff-23 then wrote the new record (commit 141460c), and release-12 started from that commit. It was stopped in ``portia_lsc``'s sign-off once ``make checks`` on r31-2 had failed check-spares (below), and release-13 started from commit 27a2fcf with the check's fix.
+
+Figures
+-------
+
+Release 3.1 is run r31-1 with signoff-22 and run r31-2 with signoff-23, each with ``make checks`` on its layout, against release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - ``portia_lsc`` 3.0 (r201-8)
+     - ``portia_lsc`` 3.1 (r31-1)
+     - ``portia_lsc_compact`` 3.0 (r30-4)
+     - ``portia_lsc_compact`` 3.1 (r31-2)
+   * - setup at SS
+     - +3.6 ps
+     - +13.0 ps, ``u_stats.reciprocal_2`` to ``ratio_high_3``
+     - +16.2 ps
+     - +17.2 ps, ``u_stats.reciprocal_2`` to ``ratio_low_3``
+   * - hold at FF
+     - +4.3 ps
+     - +4.6 ps, mesh store search data to the search
+     - +4.5 ps
+     - +4.3 ps, a candidate register to the search's copy
+   * - ``noc_clk`` at SS, shift
+     - +60.7 ps, +6.60 ns
+     - +51.5 ps, +6.60 ns
+     - +70.6 ps, +6.59 ns
+     - +69.3 ps, +6.55 ns
+   * - crossing bound
+     - +97.1 ps
+     - +74.9 ps
+     - +110.2 ps
+     - +100.3 ps
+   * - clock insertion, skew, slew (SS)
+     - 305.1, 39.9, 46.4 ps
+     - 329.6, 36.4, 45.4 ps
+     - 295.2, 36.2, 46.8 ps
+     - 301.0, 32.8, 45.6 ps
+   * - power at full load, standard cells (TT)
+     - 80.01 mW, 18.43 mW
+     - 79.93 mW, 18.36 mW
+     - 80.00 mW, 18.42 mW
+     - 80.10 mW, 18.53 mW
+   * - standard-cell idle power
+     - 5.4%
+     - 5.0%
+     - 5.0%
+     - 4.9%
+   * - standard-cell area, wire length
+     - 10,267 um2, 483,369 um
+     - 10,282 um2, 479,562 um
+     - 10,300 um2, 471,974 um
+     - 10,687 um2, 449,731 um
+   * - SLVT share
+     - 18.16%
+     - 10.72%
+     - 10.72%
+     - 9.11%
+   * - static IR drop, VDD and VSS
+     - 1.04%, 1.10%
+     - 1.04%, 1.09%
+     - 0.99%, 0.94%
+     - 0.99%, 0.94%
+   * - instances, synthesized and without fill
+     - 47,348, 63,559
+     - 47,582, 64,371
+     - 47,348, 64,427
+     - 47,582, 73,449
+   * - scan flops (spares), clock gates
+     - 13,503 (71), 524
+     - 13,598 (66), 530
+     - 13,498 (66), 524
+     - 13,597 (65), 530
+   * - spare groups, worst distance, share
+     - 71, 16.34 um, 0.85%
+     - 66, 16.25 um, 0.79%
+     - 66, 15.55 um, 0.78%
+     - 65, 16.50 um, 0.74%
+   * - timing models against flat timing
+     - within 2.3 ps
+     - within 2.14 ps
+     - within 1.65 ps
+     - within 1.90 ps
+
+Both levels now end on the statistics unit's ratio multiply, whose two 14 x 9 and 14 x 8 products stand one cycle after the reciprocal table, and no longer on the search. The compact level's placement repair grew, and with it the standard-cell area by 387 um2 and the instance count by 9,022, for less wire.
+
+``make checks`` on r31-2 first failed check-spares: the compact level's placement repair had put inverter pairs on 24 spare scan links and scan enables (20 listed, 4 more), and the check followed a scan input back through buffers only::
+
+    MISS spare_input spare_029_sdfhx1_0/SI on net85002, from rebuffer85002/Y, which is no scan flop or scan input
+    MISS spare_input spare_045_sdfhx1_0/SE on net82377, from rebuffer82371/Y, not scan_en
+
+Every chain still shifted through its spares (check-scan, the chains' inversions counted). The check now follows inverters as well, refuses a scan enable behind an odd number of them, and its bad case adds one such enable and a scan link through a pair (commit 27a2fcf). It then passed on both layouts; the other checks had passed on both before the change.
+
+Release run
+-----------
+
+release-13 started ``make signoff`` from a clean clone of commit 27a2fcf, with an empty build folder and an empty HOME, at eight threads. It had not finished when this was written.
+
+Other runs
+----------
+
+- The testbench in the sign-off's simulator (``make lock-bench``): 16 of 16 bench items, all twelve runs.
+- Mutants: the default draw caught whole with the new runs (30 of 30, 20 of 20); the draw with ``--seed 2`` leaves survivors 97 and 100, both proved to change no output by ``make mutant-proofs`` (``runs/mutants_seed2.rst``).
+- CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist.
+
+Not run: a hold correlation and an instance-class count of the new layouts (the figures of release 3.0 stand in the README with their runs), and the release bars (``signoff run --release``) of release 3.1.
