@@ -64,7 +64,7 @@ signoff-22 read r31-1 and signoff-23 read r31-2, each with ``--record``, since t
 Release runs
 ------------
 
-release-10 started ``make signoff`` from a clean clone of commit 2f05edd and was stopped in ``portia_lsc``'s sign-off: CI's run of the same commit showed that ``make equivalence`` kept its stamp and pass marker in ``/eqcheck``, outside the checkout, because the proof's rules were read before the level's settings named the build folder (fixed in commit 255a69f, which changes no layout). release-11 started from 255a69f and was stopped during synthesis, since the record check would compare the new layouts with release 3.0's figures. signoff-22 and signoff-23 then wrote the new record (commit 141460c), and release-12 started from that commit. It was stopped in ``portia_lsc``'s sign-off once ``make checks`` on r31-2 had failed check-spares (below), and release-13 started from commit 27a2fcf with the check's fix.
+release-10 started ``make signoff`` from a clean clone of commit 2f05edd and was stopped in ``portia_lsc``'s sign-off: CI's run of the same commit showed that ``make equivalence`` kept its stamp and pass marker in a folder at the root of the file system, outside the checkout and shared by both levels, because the proof's rules were read before the level's settings named the build folder (fixed in commit 255a69f, which changes no layout). release-11 started from 255a69f and was stopped during synthesis, since the record check would compare the new layouts with release 3.0's figures. signoff-22 and signoff-23 then wrote the new record (commit 141460c), and release-12 started from that commit. It was stopped in ``portia_lsc``'s sign-off once ``make checks`` on r31-2 had failed check-spares (below), and release-13 started from commit 27a2fcf with the check's fix.
 
 Figures
 -------
@@ -170,6 +170,6 @@ Other runs
 
 - The testbench in the sign-off's simulator (``make lock-bench``): 16 of 16 bench items, all twelve runs.
 - Mutants: the default draw caught whole with the new runs (30 of 30, 20 of 20); the draw with ``--seed 2`` leaves survivors 97 and 100, both proved to change no output by ``make mutant-proofs`` (``runs/mutants_seed2.rst``).
-- CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist.
+- CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist. CI on a clean clone of commit 27a2fcf, with the equivalence stamps in the level's build folder and the new spare check: 24 passed, 0 failed, in 22 minutes 42 seconds beside release-13.
 
 Not run: a hold correlation and an instance-class count of the new layouts (the figures of release 3.0 stand in the README with their runs), and the release bars (``signoff run --release``) of release 3.1.
