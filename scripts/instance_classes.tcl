@@ -72,7 +72,8 @@ proc signal_input {inst} {
 }
 
 # a port buffer carries the port's name, with its bus brackets as underscores, and sits on the port's net, or behind
-# hold or limit buffers that a later repair put between the port and it (a pin across a macro row needs the latter)
+# hold, limit or setup buffers that a later repair put between the port and it (a pin across a macro row needs the
+# second)
 proc port_buffer {inst name} {
   if {![regexp {^(.+)_buffer[0-9]*$} $name -> base]} { return 0 }
   foreach iterm [$inst getITerms] {
@@ -83,7 +84,7 @@ proc port_buffer {inst name} {
       }
       if {[$iterm isInputSignal]} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(hold|load_slew|wire)[0-9]+$} [[$driver getInst] getName]]} break
+        if {$driver eq "NULL" || ![regexp {^(hold|load_slew|wire|rebuffer)[0-9]+$} [[$driver getInst] getName]]} break
         set net [[signal_input [$driver getInst]] getNet]
         continue
       }
@@ -93,7 +94,7 @@ proc port_buffer {inst name} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} { lappend loads [$load getInst] }
       }
-      if {[llength $loads] != 1 || ![regexp {^(hold|load_slew|wire)[0-9]+$} [[lindex $loads 0] getName]]} break
+      if {[llength $loads] != 1 || ![regexp {^(hold|load_slew|wire|rebuffer)[0-9]+$} [[lindex $loads 0] getName]]} break
       set net NULL
       foreach output [[lindex $loads 0] getITerms] {
         if {[$output isOutputSignal]} { set net [$output getNet] }
