@@ -172,4 +172,7 @@ Other runs
 - Mutants: the default draw caught whole with the new runs (30 of 30, 20 of 20); the draw with ``--seed 2`` leaves survivors 97 and 100, both proved to change no output by ``make mutant-proofs`` (``runs/mutants_seed2.rst``).
 - CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist. CI on a clean clone of commit 27a2fcf, with the equivalence stamps in the level's build folder and the new spare check: 24 passed, 0 failed, in 22 minutes 42 seconds beside release-13.
 
-Not run: a hold correlation and an instance-class count of the new layouts (the figures of release 3.0 stand in the README with their runs), and the release bars (``signoff run --release``) of release 3.1.
+- ``make hold-correlation`` against signoff-22 and signoff-23 (ends under 20 ps, worst estimate above sign-off): r31-1 clock tree 11.73 ps, global route 10.76 ps, ECO extraction 3.02 ps; r31-2 7.03, 5.00 and 3.98 ps (release 3.0: 14.36, 8.82, 3.27 and 10.81, 6.57, 4.53 ps).
+- ``make instance-classes``: r31-1 holds 9,313 limit repair, 0 setup repair, 1,526 clock tree, 2,207 hold and 119 port buffer instances; r31-2 7,841, 12,335, 1,425, 1,807 and 87. The compact level's instance classes first failed on three ``m_stat_tdata`` port buffers behind setup repair buffers, which the script now follows (commit 60fbe5a). ``make repair-causes LEVEL=portia_lsc_compact`` spreads the setup repair over 7,346 trees in every unit (3,227 instances in the search, 1,098 in the statistics unit), rooted at registers (6,078) and logic (5,812), with 3,379 on scan paths and 377 on ``scan_en``.
+
+Not run: the release bars (``signoff run --release``) of release 3.1.
