@@ -4,7 +4,7 @@ Releases
 Release 3.1 (statistics unit repair)
 ------------------------------------
 
-Release 3.1 is release 3.0 with two faults of the statistics unit mended in the RTL, and both levels laid out again from synthesis with release 3.0's scripts, settings, outlines, pins and bumps. Function, ports, registers, record formats, the correction latency of 12 cycles, the throughput and every target and goal stand. Both levels are rebuilt by ``make signoff`` from a clean checkout of commit 27a2fcf.
+Release 3.1 is release 3.0 with two faults of the statistics unit mended in the RTL, and both levels laid out again from synthesis with release 3.0's scripts, settings, outlines, pins and bumps. Function, ports, registers, record formats, the correction latency of 12 cycles, the throughput and every target and goal stand. Both levels are rebuilt by ``make signoff`` from a clean checkout of commit 824feef and released by ``signoff run signoff/LEVEL.toml --release``.
 
 Changes from release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,8 +32,12 @@ Verdicts
      - SIGNOFF PASS, 28 checks passed, the same six not applicable
    * - ``make checks`` on r31-1 and r31-2
      - every check passed on r31-1, timing models within 2.14 ps; on r31-2 every check but check-spares passed, timing models within 1.90 ps, and check-spares passed once it followed spare scan links through the inverter pairs of the placement repair (commit 27a2fcf)
-   * - ``make signoff`` at 27a2fcf (run release-13)
-     - running when this was written
+   * - ``make signoff`` at 27a2fcf (runs release-13 and release-13b)
+     - ``portia_lsc`` SIGNOFF PASS with 28 checks, every project check and the final proof passed, status 0; ``portia_lsc_compact`` SIGNOFF PASS with 28 checks, its checks not finished when the machine that ran them was shut down
+   * - ``make signoff`` at 824feef (run release-14)
+     - both levels SIGNOFF PASS with 28 checks (the record of figures among them), lock (the clone has no lock beside it; ``signoff lock`` at the same commit passed), frozen, antenna, rebuilt, levels and faults not applicable; ``make checks`` passed every check and ``make equivalence-final`` proved each final netlist; ``make signoff`` ended with status 0. Every figure of the record equals signoff-22's and signoff-23's
+   * - ``signoff run signoff/portia_lsc.toml --release`` and ``signoff run signoff/portia_lsc_compact.toml --release`` on release-14's build (run release-14b)
+     - SIGNOFF PASS, 28 checks passed at each level, the same six not applicable; exit status 0 for each. Release 3.1 signs off at both levels
 
 Figures
 ~~~~~~~

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 3.1 (runs release-14 and release-14b)
+---------------------------------------------
+
+The release run release-14 started from a clean clone of commit 824feef, with an empty build folder on a newly installed machine, and ran ``make signoff`` at eight threads (97 minutes) for both levels: synthesis, each level's layout stages, views, whole sign-off, ``make checks`` and ``make equivalence-final``. Commit 824feef differs from 27a2fcf, the release's last change to the build, only in records and in the instance-class script, which ``make signoff`` does not run. Every figure that the record check compares equals that of signoff-22 for ``portia_lsc`` and of signoff-23 for ``portia_lsc_compact``, so the README's figures stand. The release bars then ran on the same build, each level in a folder of its own (release-14b, 20 minutes for ``portia_lsc``, 18 minutes for ``portia_lsc_compact``). The clone has no lock beside it, so lock was not applicable in either run; ``signoff lock`` in the working checkout at the same commit printed LOCK PASS. CI ran beside release-14 on a clean clone of 824feef with an empty HOME (24 passed, 0 failed, 12 minutes 51 seconds).
+
+The final layouts of release-14, for comparison with later builds (SHA-256)::
+
+    8fd0ca1ccbd32566da728ac4e9fe433efdd6177003ac43e0758724dace6bdd24  build/flow/7_eco.def
+    9ec24edf70afe43fc83809dcade6cb2f5e7b5e27081c5747f8c852a86e2c5a92  build/flow/7_eco.v
+    8ae831327fd772a4c92d01c13025a2b9b737eb35453e2ccc8b6d313516bfb836  build/portia_lsc_compact/flow/7_eco.def
+    cfd547b9767783762c20f3dde45d8fc35e6d6b4839d96be07f216941cb36a6d4  build/portia_lsc_compact/flow/7_eco.v
+
+The whole sign-off of each level in release-14, with the record of figures::
+
+    PASS  slack        36 of 36 items passed, 235 s
+    PASS  ir           2 of 2 items passed, 1013 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        36 of 36 items passed, 174 s
+    PASS  ir           2 of 2 items passed, 798 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS portia_lsc_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The project's checks and proof of ``portia_lsc_compact`` in release-14 (those of ``portia_lsc`` give the README's figures as well)::
+
+    check-clock-tree: func at SS within 350 ps insertion, 80 ps skew and 50 ps slew
+    slvt_share_pct 9.11 (limit 28)
+    full load 18.477 mW, idle 0.900 mW, idle_power_pct 4.9 (limit 15)
+    check-outline: 233.280 x 155.520 um (36279.7 um2, at most 36500), ratio 1.5000, 66.46% at the floorplan and 72.73% final
+    RESET X PASS
+    SCAN SHIFT PASS
+    check-spares: 65 complete groups, every register within 20 um of one
+    check-timing-model: portia_lsc_ss.lib within 5 ps of flat timing at SS
+    check-abstract: portia_lsc.lef matches portia_lsc.def
+    Verdict: EQUIVALENT (exit 0)
+    signoff-level portia_lsc_compact: status 0
+    make signoff exit 0
+
+The release bars in release-14b::
+
+    SIGNOFF PASS portia_lsc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+    SIGNOFF PASS portia_lsc_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release_rc=0
+
+Every check passed at every corner and mode at both levels, ``make signoff`` ended with status 0, and the release bars passed with exit status 0 at each level. No item is open in ``signoff/pending``, so release 3.1 signs off at both levels by the specification's definition.
+
+The earlier release runs of 3.1 are in ``runs/release_3_1.rst``: release-10 to release-12 were stopped, and release-13 and release-13b did not finish on the machine that ran them.
+
 Release 3.0 (runs release-9 and release-9b)
 -------------------------------------------
 

@@ -61,8 +61,8 @@ signoff-22 read r31-1 and signoff-23 read r31-2, each with ``--record``, since t
     SIGNOFF PASS portia_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS portia_lsc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release runs
-------------
+Stopped release runs
+--------------------
 
 release-10 started ``make signoff`` from a clean clone of commit 2f05edd and was stopped in ``portia_lsc``'s sign-off: CI's run of the same commit showed that ``make equivalence`` kept its stamp and pass marker in a folder at the root of the file system, outside the checkout and shared by both levels, because the proof's rules were read before the level's settings named the build folder (fixed in commit 255a69f, which changes no layout). release-11 started from 255a69f and was stopped during synthesis, since the record check would compare the new layouts with release 3.0's figures. signoff-22 and signoff-23 then wrote the new record (commit 141460c), and release-12 started from that commit. It was stopped in ``portia_lsc``'s sign-off once ``make checks`` on r31-2 had failed check-spares (below), and release-13 started from commit 27a2fcf with the check's fix.
 
@@ -158,21 +158,20 @@ Both levels now end on the statistics unit's ratio multiply, whose two 14 x 9 an
     MISS spare_input spare_029_sdfhx1_0/SI on net85002, from rebuffer85002/Y, which is no scan flop or scan input
     MISS spare_input spare_045_sdfhx1_0/SE on net82377, from rebuffer82371/Y, not scan_en
 
-Every chain still shifted through its spares (check-scan, the chains' inversions counted). The check now follows inverters as well, refuses a scan enable behind an odd number of them, and its bad case adds one such enable and a scan link through a pair (commit 27a2fcf). It then passed on both layouts; the other checks had passed on both before the change.
+Every chain still shifted through its spares (check-scan, the chains' inversions counted). The check now follows inverters as well, refuses a scan enable behind an odd number of them, and its bad case adds one such enable and a scan link through a pair (commit 27a2fcf). That commit's message counts 21 such links, where the check's report lists 24. It then passed on both layouts; the other checks had passed on both before the change.
 
-Release run
------------
+Sign-off of the release
+-----------------------
 
-release-13 started ``make signoff`` from a clean clone of commit 27a2fcf, with an empty build folder and an empty HOME, at eight threads. It had not finished when this was written.
+release-13 started ``make signoff`` from a clean clone of commit 27a2fcf, with an empty build folder and an empty HOME, at eight threads. Its ``portia_lsc`` level passed whole after 93 minutes: SIGNOFF PASS with 28 checks (the record of figures 24 of 24), every project check, and the final netlist proved equal to the RTL, with status 0. The compact level ran beside it in release-13b, a second clean clone of the same commit (``make signoff-level LEVEL=portia_lsc_compact``), and release-13 was stopped once its first level had ended. The final layouts of both were r31-1's and r31-2's byte for byte. release-13b gave SIGNOFF PASS for ``portia_lsc_compact`` with 28 checks (record 24 of 24) and passed check-spares, and its other checks were still running when the machine that ran it was shut down. Its end was not seen and its logs were lost with the machine, so the release was run again.
+
+release-14 started ``make signoff`` from a clean clone of commit 824feef on a newly installed machine, with an empty build folder, and ended with status 0 after 97 minutes. Both levels gave SIGNOFF PASS with 28 checks, every project check passed, and both final netlists were proved equal to the RTL. r31-1's and r31-2's files were lost with the first machine, so the layouts were compared through the sign-off figures: every figure that the record check compares equals signoff-22's and signoff-23's to the record's last digit. The release bars (``signoff run signoff/LEVEL.toml --release``) then passed at both levels on the same build (release-14b). The report lines are in the release runs record (section Release 3.1). The clone has no lock beside it, so lock was not applicable there, and ``signoff lock`` in the working checkout at commit 824feef printed LOCK PASS.
 
 Other runs
 ----------
 
 - The testbench in the sign-off's simulator (``make lock-bench``): 16 of 16 bench items, all twelve runs.
 - Mutants: the default draw caught whole with the new runs (30 of 30, 20 of 20); the draw with ``--seed 2`` leaves survivors 97 and 100, both proved to change no output by ``make mutant-proofs`` (``runs/mutants_seed2.rst``).
-- CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist. CI on a clean clone of commit 27a2fcf, with the equivalence stamps in the level's build folder and the new spare check: 24 passed, 0 failed, in 22 minutes 42 seconds beside release-13.
-
+- CI on a clean clone of commit 2f05edd: 24 passed, 0 failed, in 25 minutes 9 seconds beside a release run, with the new step that proves the compact level's placed netlist. CI on a clean clone of commit 27a2fcf, with the equivalence stamps in the level's build folder and the new spare check: 24 passed, 0 failed, in 22 minutes 42 seconds beside release-13. CI on a clean clone of commit 824feef with an empty HOME on the new machine: 24 passed, 0 failed, in 12 minutes 51 seconds beside release-14.
 - ``make hold-correlation`` against signoff-22 and signoff-23 (ends under 20 ps, worst estimate above sign-off): r31-1 clock tree 11.73 ps, global route 10.76 ps, ECO extraction 3.02 ps; r31-2 7.03, 5.00 and 3.98 ps (release 3.0: 14.36, 8.82, 3.27 and 10.81, 6.57, 4.53 ps).
 - ``make instance-classes``: r31-1 holds 9,313 limit repair, 0 setup repair, 1,526 clock tree, 2,207 hold and 119 port buffer instances; r31-2 7,841, 12,335, 1,425, 1,807 and 87. The compact level's instance classes first failed on three ``m_stat_tdata`` port buffers behind setup repair buffers, which the script now follows (commit 60fbe5a). ``make repair-causes LEVEL=portia_lsc_compact`` spreads the setup repair over 7,346 trees in every unit (3,227 instances in the search, 1,098 in the statistics unit), rooted at registers (6,078) and logic (5,812), with 3,379 on scan paths and 377 on ``scan_en``.
-
-Not run: the release bars (``signoff run --release``) of release 3.1.

@@ -808,3 +808,39 @@ One row for each run that reached a stage. Setup is at SS with OCV, aging and un
      -
      -
      - release_3_1.rst (check-spares refused the compact level's buffered spare links)
+   * - release-13
+     - ``make signoff`` from a clean clone of 27a2fcf, stopped after ``portia_lsc``
+     - +13.0 (func SS, ``portia_lsc``)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 10,282
+     - release_3_1.rst (``portia_lsc`` SIGNOFF PASS with 28, checks and proof passed, status 0)
+   * - release-13b
+     - ``make signoff-level LEVEL=portia_lsc_compact`` from a second clean clone of 27a2fcf, cut off in its checks
+     - +17.2 (func SS)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 10,687
+     - release_3_1.rst (SIGNOFF PASS with 28; the machine was shut down before its checks ended)
+   * - release-14
+     - ``make signoff`` from a clean clone of 824feef, both levels, and the project's checks
+     - +13.0 and +17.2 (func SS)
+     - 0
+     - +4.6 and +4.3 (FF)
+     - 0
+     - 0
+     - 10,282 and 10,687
+     - release.rst (SIGNOFF PASS, 28 passed at each level; every project check passed; status 0)
+   * - release-14b
+     - the release bars of each level on release-14's build
+     - +13.0 and +17.2 (func SS)
+     - 0
+     - +4.6 and +4.3 (FF)
+     - 0
+     - 0
+     - 10,282 and 10,687
+     - release.rst (SIGNOFF PASS, 28 passed at each level; bars passed)
